@@ -26,7 +26,7 @@ export DESIGN_JSON BMAC_WAYS PERIOD_PS
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOW_COMMON := flow/common/setup.tcl flow/common/constraints.tcl flow/part/config.tcl constraints/bfe_part_func.sdc
 
-.PHONY: all synth floorplan place cts grt route final gds views scan-shift scan-shift-fault report-place check-floorplan check-floorplan-fault early ci-flow check-netlist check-netlist-fault ci \
+.PHONY: all synth floorplan place cts grt route eco final gds views scan-shift scan-shift-fault report-place check-floorplan check-floorplan-fault early ci-flow check-netlist check-netlist-fault ci \
 	ci-bench ci-mutants signoff signoff-part signoff-top clean-part FORCE
 all: report-place
 
@@ -110,12 +110,27 @@ cts: $(PART_DIR)/4_cts.odb
 # ROUTING AND FILL
 $(eval $(call stage,grt,4_cts.odb,5_1_grt.odb,flow/common/summary.tcl))
 $(eval $(call stage,route,5_1_grt.odb,5_route.odb))
-$(eval $(call stage,final,5_route.odb,6_final.odb,flow/common/summary.tcl))
+
+# The ECO round reads the routed database's parasitics from a session of their own.
+$(PART_DIR)/hash/extract: $(PART_DIR)/5_route.odb FORCE
+	$(call stamp,$< flow/part/extract.tcl $(FLOW_COMMON))
+
+$(PART_DIR)/5_route.spef: $(PART_DIR)/hash/extract
+	$(call run_openroad,flow/part/extract.tcl,5_2_extract)
+
+$(PART_DIR)/hash/eco: $(PART_DIR)/5_route.spef FORCE
+	$(call stamp,$< $(PART_DIR)/5_route.odb flow/part/eco.tcl flow/common/summary.tcl $(FLOW_COMMON))
+
+$(PART_DIR)/5_3_eco.odb: $(PART_DIR)/hash/eco
+	$(call run_openroad,flow/part/eco.tcl,5_3_eco)
+
+$(eval $(call stage,final,5_3_eco.odb,6_final.odb,flow/common/summary.tcl))
 
 $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef: $(PART_DIR)/6_final.odb
 
 grt: $(PART_DIR)/5_1_grt.odb
 route: $(PART_DIR)/5_route.odb
+eco: $(PART_DIR)/5_3_eco.odb
 final: $(PART_DIR)/6_final.odb
 
 # GDS
@@ -150,8 +165,8 @@ gds: $(PART_DIR)/$(PART).gds
 define run_views
 	@mkdir -p $(PART_DIR)/logs
 	@echo "openroad flow/part/views.tcl ($(1))"
-	@BUILD_DIR=$(PART_DIR) CORNER=$(1) $(OPENROAD) flow/part/views.tcl > $(PART_DIR)/logs/7_views_$(1).log 2>&1 \
-		|| { tail -30 $(PART_DIR)/logs/7_views_$(1).log; exit 1; }
+	@PART_DB=$(PART_DIR)/6_final.odb VIEWS_DIR=$(PART_DIR) CORNER=$(1) $(OPENROAD) flow/part/views.tcl \
+		> $(PART_DIR)/logs/7_views_$(1).log 2>&1 || { tail -30 $(PART_DIR)/logs/7_views_$(1).log; exit 1; }
 endef
 
 $(PART_DIR)/hash/views: $(PART_DIR)/6_final.odb FORCE
@@ -185,7 +200,8 @@ check-floorplan: $(PART_DIR)/3_place.odb
 	@CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PART_DIR)/logs/check_floorplan.log \
 		| grep -E '^(FAIL|OPEN|FLOORPLAN)'
 
-# The check must refuse a copy of the placed design with one B-MAC way turned to face the die edge.
+# The check must refuse a copy of the placed design with one B-MAC way turned to face the die edge and the
+# next way dropped onto it.
 check-floorplan-fault: $(PART_DIR)/3_place.odb
 	@mkdir -p $(PART_DIR)/test
 	@BUILD_DIR=$(PART_DIR) $(OPENROAD) tests/turn_macro.tcl > $(PART_DIR)/logs/turn_macro.log 2>&1 \
@@ -194,7 +210,8 @@ check-floorplan-fault: $(PART_DIR)/3_place.odb
 		> $(PART_DIR)/logs/check_turned_macro.log 2>&1; then \
 		echo "check_floorplan passed a turned macro"; exit 1; fi
 	@grep -E '^FAIL macro_orientation' $(PART_DIR)/logs/check_turned_macro.log
-	@echo "check_floorplan refused the turned macro"
+	@grep -E '^FAIL macro_gap' $(PART_DIR)/logs/check_turned_macro.log
+	@echo "check_floorplan refused the turned macro and the abutted pair"
 
 # SCAN SHIFT
 # A random stream is shifted through every chain of the netlist, and the fault test must see a cut chain fail.
@@ -216,15 +233,17 @@ scan-shift-fault: $(SCAN_NETLIST)
 early: $(PART_DIR)/3_place.odb
 	signoff run signoff/$(PART).toml --early $< --out build/signoff/flow-early
 
-ci-flow: report-place early check-floorplan-fault check-floorplan check-netlist check-netlist-fault
+ci-flow: report-place early check-floorplan-fault check-floorplan check-netlist check-netlist-fault fourstate fourstate-fault
 
 # CI
-# The sign-off command's lock, design and bench checks, then the partition through global placement.
+# The sign-off command's lock, design, bench, coverage and mutant checks, then the partition through global
+# placement.
 ci: ci-bench ci-mutants ci-flow top-early
 
+# Coverage runs from RTL freeze on.
 ci-bench:
-	signoff run signoff/$(PART).toml --only lock,design,bench --out build/signoff/ci-bench-part
-	signoff run signoff/bfe_top.toml --only lock,design,bench --out build/signoff/ci-bench-top
+	signoff run signoff/$(PART).toml --only lock,design,bench,coverage --out build/signoff/ci-bench-part
+	signoff run signoff/bfe_top.toml --only lock,design,bench,coverage --out build/signoff/ci-bench-top
 
 ci-mutants:
 	signoff run signoff/$(PART).toml --only mutants --out build/signoff/ci-mutants-part
@@ -255,7 +274,7 @@ signoff-part: gds views scan-shift scan-shift-fault check-netlist check-netlist-
 	signoff run signoff/$(PART).toml --out build/signoff/$(PART)
 
 signoff-top: signoff-part
-	$(MAKE) top-gds PART_DB=$(PART_DIR)/6_final.odb
+	$(MAKE) top-gds
 	signoff run signoff/bfe_top.toml --out build/signoff/bfe_top
 
 clean-part:
@@ -263,4 +282,7 @@ clean-part:
 
 FORCE:
 
--include flow/top/top.mk
+include flow/top/top.mk
+include tests/fourstate/fourstate.mk
+include scripts/checks.mk
+include scripts/flat.mk

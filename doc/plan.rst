@@ -169,25 +169,34 @@ way travels only to the slice beside it.
   way 4. Columns 2 and 3 stand back to back.
 - A band along the south edge holds every signal pin, the input and output
   registers, hashing, I-SID select, result format and the table port.
-- Every stack is 168 um tall (two 84 um B-MAC macros, two I-SID macros and a
-  B-MAC macro, or two I-SID macros and the ECT). The floorplan script places
-  the columns by query from the way count, and refuses six ways.
+- Every column holds 168 um of macros (two 84 um B-MAC macros, two I-SID
+  macros and a B-MAC macro, or two I-SID macros and the ECT). The floorplan
+  script places the columns by query from the way count, and refuses six ways.
+- Stacked macros stand 0.096 um (two M4 tracks) apart, so the tallest column
+  is 168.19 um. Abutted, the upper macro's lowest pin lies 0.048 um above the
+  lower macro's M4 obstruction, closer than the 0.072 um that the wide-metal
+  rule wants, and the router left a spacing marker at each of the six such
+  pins (run part-05). The gaps fit in the rows that the outline already had,
+  so the outline did not change.
 - Signals use M1 to M6. M5 and M6 cross the macros, which block M1 to M4. The
   partition's grid ends on M6.
 
 The outline is set at 52% utilisation of the area that the macros and their
-halos leave free. With the cell area of the five-way synthesis (run part-03):
+halos leave free. With the cell area of the synthesis at RTL freeze (run
+part-06):
 
-- Cells take 2,449 um2 with every flop at its scan size, so the free area
-  must be 2,449 / 0.52 = 4,710 um2.
+- Cells take 2,436.6 um2 with every flop at its scan size, so the free area
+  must be 2,436.6 / 0.52 = 4,686 um2.
 - The channels are sized from the pins that face them (1,064 west, 1,084
   east): 16.0 um and 16.4 um. The south band is 8.6 um.
 - Four 16.72 um columns, the two channels, halos and the core margin give
-  101.8 um. The 168 um stacks, the band and the margins give 178.2 um.
-- The outline of 101.8 x 178.2 um leaves 4,758 um2 free, which puts the cells
-  at 51.5% of it by this count and 51.9% as placed.
+  101.844 um. The 168.19 um columns, the band and the margins give 178.200 um.
+- The outline of 101.844 x 178.200 um leaves 4,758 um2 free, which puts the
+  cells at 51.2% of it.
 
-These figures are taken again, and fixed, at RTL freeze.
+The outline and the cell area that it was derived from are fixed in
+``flow/part/config.tcl``. Later netlists are placed in the same outline, and
+the floorplan script stops if the derivation no longer gives it.
 
 Top
 ~~~
@@ -213,9 +222,11 @@ are on their south edges.
 With partitions of width *w* and height *h*, the top's width is
 8 *w* + 7 channels plus the edge margins, and its height is a third of that.
 The strip under the partitions is what remains of the height, and must leave
-at least 55 um for routing. With the five-way partition (101.8 x 178.2 um) and
-11.6 um channels the top is 896.2 x 298.9 um (ratio 2.998), and the strip is
-118.5 um tall (run top-05).
+at least 55 um for routing. With the frozen partition outline
+(101.844 x 178.200 um), partitions on a 113.472 um pitch leave 11.628 um
+channels, and the top is 896.184 x 298.890 um (ratio 2.998), 0.268 mm2. The
+strip is 118.5 um tall. This outline is fixed in ``flow/top/config.tcl`` at
+RTL freeze.
 
 Power
 -----

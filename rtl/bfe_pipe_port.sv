@@ -2,7 +2,6 @@
 module bfe_pipe_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         desc_valid,
   input  logic [143:0] desc_data,
   output logic         in_valid,
@@ -37,9 +36,9 @@ module bfe_pipe_port (
     in_data <= desc_data;
 
   // RESULT REGISTER
-  // The data is held at 0 while no result is driven. The gate opens one
-  // more cycle after each result, and through reset, to load the zeros.
-  logic res_clk;
+  // The data is held at 0 while no result is driven, and loads in every
+  // cycle. A clock gate here must open ahead of 65 registers spread along the
+  // edge, and its enable missed setup by 77 ps at global route (run top-09).
   logic res_load;
 
   always_ff @(posedge clk) begin
@@ -51,14 +50,7 @@ module bfe_pipe_port (
 
   assign res_load = rst_n && out_valid;
 
-  bfe_clock_gate u_res_gate (
-    .clk       (clk),
-    .enable    (out_valid || res_valid || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (res_clk)
-  );
-
-  always_ff @(posedge res_clk)
+  always_ff @(posedge clk)
     res_data <= res_load ? out_data : '0;
 
 endmodule

@@ -96,7 +96,6 @@ module bfe_top (
     bfe_pipe_port u_port (
       .clk        (clk),
       .rst_n      (port_rst_n[p]),
-      .scan_en    (scan_en),
       .desc_valid (pin_desc_valid[p]),
       .desc_data  (pin_desc_data[p]),
       .in_valid   (port_valid[p]),

@@ -140,12 +140,20 @@ foreach inst $macros {
     set box [$inst getBBox]
     dict lappend columns "[$box xMin] [$box xMax]" $box
 }
+set gap [expr {round($macro_stack_gap * $dbu)}]
 dict for {span boxes} $columns {
-    set low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    verdict [expr {[microns [expr {$high - $low}]] <= $stack_limit}] macro_stack \
-        [format "column at x %.2f um is %.1f um tall, at most %.0f" [microns [lindex $span 0]] \
-            [microns [expr {$high - $low}]] $stack_limit]
+    set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+    set height 0
+    foreach box $boxes { incr height [$box getDY] }
+    verdict [expr {[microns $height] <= $stack_limit}] macro_stack \
+        [format "column at x %.2f um holds %.1f um of macros, at most %.0f" [microns [lindex $span 0]] \
+            [microns $height] $stack_limit]
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+        set space [expr {[$upper yMin] - [$lower yMax]}]
+        verdict [expr {$space >= $gap}] macro_gap \
+            [format "%.3f um between macros at x %.2f um, y %.2f um, at least %.3f" [microns $space] \
+                [microns [lindex $span 0]] [microns [$lower yMax]] $macro_stack_gap]
+    }
 }
 
 # KEEP-OUTS

@@ -2,7 +2,7 @@ source flow/common/setup.tcl
 source flow/common/summary.tcl
 source flow/part/config.tcl
 set ::clock_tree_built 1
-open_stage 5_route.odb
+open_stage 5_3_eco.odb
 
 # FILL
 # Fill goes in after routing, and plain fillers only, because decap cells beside routed M1 and M2 can break spacing.
@@ -26,7 +26,9 @@ write_spef $build_dir/6_final.spef
 
 # The slack is read back from the SPEF. Taken straight after extraction, the fast corner showed SRAM hold misses
 # of 68 ps that neither a fresh session nor sign-off saw.
-read_spef $build_dir/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
 write_summary final
 
 # PICTURE

@@ -74,7 +74,8 @@ foreach column $columns {
         set height [expr {$height + [microns [$master getHeight]]}]
         incr pins [signal_pins $master]
     }
-    if {$height > $stack_limit} { error "column of [format %.1f $height] um is over $stack_limit um" }
+    if {$height > $stack_limit} { error "column of [format %.1f $height] um of macros is over $stack_limit um" }
+    set height [expr {$height + ([llength [lindex $column 1]] - 1) * $macro_stack_gap}]
     set stack [expr {max($stack, $height)}]
     lappend column_widths $width
     lappend column_heights $height
@@ -104,7 +105,7 @@ foreach bterm [$block getBTerms] {
 # The free area is the cell area at the target utilisation. Each macro pin and each port claims an equal share
 # of it. A channel gets what its facing columns' pins claim, less the free area above a short column on its
 # side, and never less than the row minimum. The south band takes the rest.
-set free_needed [expr {$cell_area / $target_utilisation}]
+set free_needed [expr {$frozen_cell_area / $target_utilisation}]
 set west_pins [expr {[lindex $column_pins 0] + [lindex $column_pins 1]}]
 set east_pins [expr {[lindex $column_pins 2] + [lindex $column_pins 3]}]
 set share [expr {$free_needed / ($west_pins + $east_pins + $port_pins)}]
@@ -161,8 +162,12 @@ if {$free < $free_needed} {
     set free [free_area $band]
 }
 
+set outline [list [format %.3f $die_width] [format %.3f $die_height]]
+if {$outline ne $frozen_outline} { error "the derived outline $outline is not the frozen one, $frozen_outline" }
+
 set report [open $build_dir/reports/floorplan.txt w]
-puts $report [format "cells           %.1f um2 (%d flops at scan size)" $cell_area $flops]
+puts $report [format "cells           %.1f um2 (%d flops at scan size), %.1f um2 at RTL freeze" $cell_area $flops \
+    $frozen_cell_area]
 puts $report [format "free needed     %.1f um2 at %.0f%%" $free_needed [expr {100 * $target_utilisation}]]
 puts $report [format "pins            west %d  east %d  ports %d" $west_pins $east_pins $port_pins]
 puts $report [format "channels        west %.3f um  east %.3f um" $west_gap $east_gap]
@@ -178,13 +183,16 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # MACRO PLACEMENT
+# Stacked macros stand two M4 tracks apart. Abutted, the upper macro's lowest pin (rd_out[0], 0.048 um above
+# its edge) is closer than the 0.072 um that the wide-metal rule wants to the lower macro's M4 obstruction, and
+# the router left a spacing marker at each such pin.
 foreach column $columns x $column_x {
     lassign $column orientation insts
     set y $band
     foreach inst $insts {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+        set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $macro_stack_gap}]
     }
 }
 

@@ -15,10 +15,12 @@ global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -ve
 estimate_parasitics -global_routing
 
 # The wires as routed stretch some paths that placement estimated shorter. Repairs land incrementally.
+# Margins cover what the extracted wires of run part-05 lost against the global route's estimate (21 ps of
+# setup, 8 ps of hold, slew 4% over at two pins), and hold keeps 5 ps more for the partition timed flat in the top.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 global_connect

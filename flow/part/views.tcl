@@ -1,6 +1,5 @@
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $::env(LIB_DIR)
-set build_dir $::env(BUILD_DIR)
 set corner $::env(CORNER)
 
 set_thread_count 4
@@ -20,14 +19,27 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
     read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+# DATABASE
+# The hand-off views come from the final database. The top can start earlier on views of a placed or routed
+# one, whose wires are then estimated where no SPEF lies beside it.
+set part_db $::env(PART_DB)
+set views_dir $::env(VIEWS_DIR)
+read_db $part_db
+source $platform_dir/setRC.tcl
 read_sdc constraints/bfe_part_views.sdc
 
-write_timing_model -library_name bfe_part_$corner -cell_name bfe_part $build_dir/bfe_part_$corner.lib
+set spef [file rootname $part_db].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+
+file mkdir $views_dir
+write_timing_model -library_name bfe_part_$corner -cell_name bfe_part $views_dir/bfe_part_$corner.lib
 
 # ABSTRACT
 # Every layer that the partition uses is blocked whole, so the top routes over it on M7 alone.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/bfe_part.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/bfe_part.lef
 }

@@ -5,6 +5,7 @@ set track_grid 0.576        ;# um, where the M3, M5 and M7 pitches meet, so part
 set core_margin 1.08        ;# um of die above and below the rows, so that the outer rails keep their vias
 set partition_halo 2.0      ;# um between a partition and the nearest row
 set strip_minimum 55.0      ;# um, lowest strip that still routes the gather and the write bus
+set frozen_outline {896.184 298.890} ;# um, derived at RTL freeze
 
 # PINS
 set pin_layer M5

@@ -3,6 +3,7 @@ open_top_stage 3_place.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { expr {double($value) / $::dbu} }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARTITION CLOCK PINS
@@ -168,10 +169,12 @@ foreach inst [$block getInsts] {
 puts "late registers moved: $moved"
 estimate_parasitics -placement
 
-# PARTITIONS ON THE TREE
-# Each partition is fed by its own BUFx8 beside its clock pin, from the point of the ungated tree whose
-# arrival at SS is nearest the top's mean arrival less the partition's insertion delay (the mean of the
-# view's min and max clock tree paths). Only nets reached from the port through buffers are taken.
+# PARTITION CLOCK SPINE
+# The partitions need their clock at the top's mean arrival less their own insertion delay (the mean of the
+# view's min and max clock tree paths), about 400 ps at SS, while the top's tree reaches the strip under them
+# at 300 to 450 ps. They get a spine of their own from the clock port: BUFx12 down the middle channel and then
+# east and west under the partitions, and a BUFx8 beside each pin, fed from the nearest spine buffer. Chains
+# of BUFx4 in front of the pins then bring every pin to the target.
 set view [read [open $views_dir/bfe_part_slow.lib]]
 set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $view]
 if {[llength $paths] != 4} { error "no clock tree paths in the partition's slow view" }
@@ -179,40 +182,82 @@ set insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2}]
 set top_mean [mean_clock_arrival clk slow]
 set target [expr {$top_mean - $insertion}]
 
-set trunk [ungated_buffers]
+set die_height [microns [[$block getDieArea] yMax]]
+set part_bottom [microns [[[lindex $partitions 0] getBBox] yMin]]
+set spine_y [expr {$part_bottom - 2 * $partition_halo - 1.0}]
+set pin_x {}
+foreach part $partitions {
+    lassign [[$part findITerm clk] getAvgXY] found x y
+    dict set pin_x [$part getName] [microns $x]
+}
+set middle [expr {([microns [[[lindex $partitions 3] getBBox] xMax]] + [microns [[[lindex $partitions 4] getBBox] xMin]]) / 2}]
 
-set part_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set buffer_delay 30.0          ;# ps, the BUFx8 beside the pin
+proc spine_buffer {name master driver x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $driver
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+# A BUFx12 every 75 um or so, because a longer stage is slowed by its wire and a shorter one by the buffers.
+set spine_pitch 75.0
+proc spine_line {name driver x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / $::spine_pitch - 1e-9)))}]
+    set taps {}
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
+        set y [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
+        set driver [spine_buffer ${name}_$index BUFx12_ASAP7_75t_L $driver $x $y]
+        lappend taps [list $x $driver]
+    }
+    return $taps
+}
+set port_net [[$block findBTerm clk] getNet]
+set trunk [spine_line clkspine_trunk $port_net $middle [expr {$die_height - 4.0}] $middle $spine_y]
+set trunk_net [lindex $trunk end 1]
+foreach {side end} {east u_part7 west u_part0} {
+    set taps [spine_line clkspine_$side $trunk_net $middle $spine_y [dict get $pin_x $end] $spine_y]
+    foreach part $partitions {
+        set name [$part getName]
+        set x [dict get $pin_x $name]
+        if {($side eq "east") != ($x > $middle)} continue
+        set tap [lindex [lsort -real -index 0 [lmap entry $taps {list [expr {abs([lindex $entry 0] - $x)}] [lindex $entry 1]}]] 0 1]
+        set local [spine_buffer clkbuf_$name BUFx8_ASAP7_75t_L $tap $x [expr {$spine_y - 1.0}]]
+        [$part findITerm clk] connect $local
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Two passes of delay buffers bring each pin to the target, the second rounding to the nearest stage.
+set step [expr {2 * $partition_halo + 1.0}]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    foreach part $partitions {
+        set name [$part getName]
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        set count [expr {int(($target - $arrival) / $stage_delay + ($pass == 2 ? 0.5 : 0.0))}]
+        set x [dict get $pin_x $name]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $delay_master -load_pins [get_pins $name/clk] \
+                -location [list $x [expr {$part_bottom - $step}]] \
+                -buffer_name clkdelay_$added -net_name clkdelay_net_$added
+            incr added
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 set report [open $build_dir/reports/cts_partitions.txt w]
 puts $report [format "top mean %.1f ps, partition insertion %.1f ps, target %.1f ps at SS" $top_mean $insertion $target]
 foreach part $partitions {
-    set pin [$part findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    set best_cost inf
-    foreach entry $trunk {
-        lassign $entry inst arrival
-        lassign [[$inst findITerm Y] getAvgXY] found bx by
-        set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
-        if {$distance > 150} continue
-        set cost [expr {abs($arrival + $buffer_delay + 0.6 * $distance - $target)}]
-        if {$cost < $best_cost} {
-            set best $inst
-            set best_cost $cost
-        }
-    }
     set name [$part getName]
-    if {$best eq ""} { error "no ungated clock net within 150 um of $name/clk" }
-    set buffer [odb::dbInst_create $block $part_buffer clkbuf_$name]
-    set net [odb::dbNet_create $block clknet_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    set step [expr {round((2 * $partition_halo + 1.0) * $dbu)}]
-    $buffer setLocation $x [expr {$y - $step}]
-    $buffer setPlacementStatus PLACED
-    puts $report [format "%-8s from %-28s %6.1f ps" $name [$best getName] [lindex [lsearch -inline -index 0 $trunk $best] 1]]
+    puts $report [format "%-8s pin %6.1f ps" $name [get_property [get_pins $name/clk] arrival_max_rise]]
 }
 close $report
 

@@ -5,7 +5,9 @@ open_top_stage 5_route.odb
 
 # FILL
 # Plain fillers only, since decap cells beside routed M1 and M2 can break spacing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach vt {L R SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -19,6 +21,11 @@ write_sdc $build_dir/6_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# The slack is read back from the SPEF, one read for each corner.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
 write_summary final
 
 # PICTURE

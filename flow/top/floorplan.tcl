@@ -38,6 +38,9 @@ if {$strip < $strip_minimum} {
     error [format "strip of %.1f um is below %.1f um: the partitions are too tall for a 3:1 top" $strip $strip_minimum]
 }
 
+set outline [list [format %.3f $die_width] [format %.3f $die_height]]
+if {$outline ne $frozen_outline} { error "the derived outline $outline is not the frozen one, $frozen_outline" }
+
 set report [open $build_dir/reports/floorplan.txt w]
 puts $report [format "partition       %.3f x %.3f um" $part_width $part_height]
 puts $report [format "pitch           %.3f um, channel %.3f um" $part_pitch $channel]

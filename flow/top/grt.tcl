@@ -15,9 +15,26 @@ foreach {layer adjustment} {M2 0.6 M3 0.5 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 global_connect
 estimate_parasitics -global_routing
+write_summary grt_before_repair
 
-# Timing is only reported here. Repair on the routes' parasitics stopped inside repair_timing with GRT-0228
-# (an edge usage of 65535) in incremental mode, and made no pass in 17 minutes without it.
+# REPAIR
+# The long broadcast and gather nets run 120 to 160 ps slower on their routes than placement estimated them.
+# Each repair runs outside incremental routing, and the changed nets are routed again after legalisation.
+# Started ahead of repair_timing, incremental routing stopped inside it with GRT-0228 (run top-07).
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# After the timing repairs the design is routed again from the start. Routed incrementally, the hold buffers
+# left congestion that its few rip-up rounds could not clear (GRT-0116, run top-09).
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+global_route -congestion_report_file $build_dir/reports/route_congestion_repair.rpt -verbose
+global_connect
+estimate_parasitics -global_routing
 write_summary grt
 
 # ANTENNAS

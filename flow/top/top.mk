@@ -2,8 +2,8 @@
 TOP := bfe_top
 TOP_DIR ?= build/$(TOP)
 TOP_DESIGN ?= designs/$(TOP).json
-PART_VIEWS ?= $(PART_DIR)/views
-PART_DB ?= $(PART_DIR)/3_place.odb
+PART_VIEWS ?= $(PART_DIR)
+PART_DB ?= $(PART_DIR)/6_final.odb
 
 TOP_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
 TOP_COMMON := flow/common/setup.tcl flow/top/setup.tcl flow/top/config.tcl constraints/bfe_top_func.sdc
@@ -19,17 +19,19 @@ define run_top
 		|| { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 endef
 
+# PARTITION VIEWS
+# By default the top reads the partition's hand-off views, the same that sign-off reads. Given another folder
+# and database, the top can start on views of a placed or routed partition, written one corner a session.
+ifneq ($(PART_VIEWS),$(PART_DIR))
 define run_part_views
 	@mkdir -p $(PART_VIEWS)
-	@echo "openroad flow/top/part_views.tcl ($(1))"
-	@CORNER=$(1) PART_DB=$(PART_DB) VIEWS_DIR=$(PART_VIEWS) $(OPENROAD) flow/top/part_views.tcl \
+	@echo "openroad flow/part/views.tcl ($(1), $(PART_DB))"
+	@CORNER=$(1) PART_DB=$(PART_DB) VIEWS_DIR=$(PART_VIEWS) $(OPENROAD) flow/part/views.tcl \
 		> $(PART_VIEWS)/$(1).log 2>&1 || { tail -30 $(PART_VIEWS)/$(1).log; exit 1; }
 endef
 
-# PARTITION VIEWS
-# Written from the partition's latest database, one corner a session. The slow session also writes the abstract.
 $(PART_VIEWS)/hash/views: $(PART_DB) FORCE
-	$(call stamp,$< flow/top/part_views.tcl)
+	$(call stamp,$< $(wildcard $(basename $(PART_DB)).spef) flow/part/views.tcl constraints/bfe_part_views.sdc)
 
 $(PART_VIEWS)/bfe_part_slow.lib $(PART_VIEWS)/bfe_part.lef &: $(PART_VIEWS)/hash/views | $(LIB_STAMP)
 	$(call run_part_views,slow)
@@ -39,6 +41,7 @@ $(PART_VIEWS)/bfe_part_fast.lib: $(PART_VIEWS)/hash/views | $(LIB_STAMP)
 
 $(PART_VIEWS)/bfe_part_typical.lib: $(PART_VIEWS)/hash/views | $(LIB_STAMP)
 	$(call run_part_views,typical)
+endif
 
 top-views: $(TOP_VIEWS) $(PART_VIEWS)/bfe_part_typical.lib
 
