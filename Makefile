@@ -119,7 +119,7 @@ $(PART_DIR)/5_route.spef: $(PART_DIR)/hash/extract
 	$(call run_openroad,flow/part/extract.tcl,5_2_extract)
 
 $(PART_DIR)/hash/eco: $(PART_DIR)/5_route.spef FORCE
-	$(call stamp,$< $(PART_DIR)/5_route.odb flow/part/eco.tcl flow/common/summary.tcl $(FLOW_COMMON))
+	$(call stamp,$< $(PART_DIR)/5_route.odb flow/part/eco.tcl flow/common/eco.tcl flow/common/summary.tcl $(FLOW_COMMON))
 
 $(PART_DIR)/5_3_eco.odb: $(PART_DIR)/hash/eco
 	$(call run_openroad,flow/part/eco.tcl,5_3_eco)
@@ -274,8 +274,9 @@ signoff-part: gds views scan-shift scan-shift-fault check-netlist check-netlist-
 	signoff run signoff/$(PART).toml --out build/signoff/$(PART)
 
 signoff-top: signoff-part
-	$(MAKE) top-gds
+	$(MAKE) top-gds top-views
 	signoff run signoff/bfe_top.toml --out build/signoff/bfe_top
+	$(MAKE) check-targets-part check-targets-top check-targets-fault flat-timing flat-timing-fault fourstate fourstate-fault
 
 clean-part:
 	rm -rf $(PART_DIR)

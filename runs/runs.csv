@@ -20,3 +20,8 @@ top-07-cts,2026-12-25,clock tree,-110.6,-987.5,-74.3,-,-,267860,29890
 top-07-grt,2026-12-25,global route (no repair),-172.3,-11597.9,-77.3,0,-,267860,29890
 part-05-route,2026-12-25,sign-off (routed and streamed),-10.6,-20.1,-10.7,0,6,3066,20825
 top-08-cts-ungated-port,2026-12-25,global route,-173.5,-15027.6,-28.5,0,-,267860,31167
+part-06-grt,2026-12-25,global route,-12.1,-22.9,10.1,0,-,3176,22659
+part-06-route,2026-12-25,detailed route,-84.7,-1996.9,8.7,0,0,3176,22659
+part-06-eco,2026-12-25,sign-off (ECO round on the routed database),19.6,0.0,3.7,0,0,3178,22662
+top-09-grt,2026-12-25,global route with repair (congested after repair),-77.2,-1928.7,10.0,0,-,267860,-
+top-10-cts,2026-12-25,clock tree (stopped: partitions unreachable),-,-,-,-,-,267860,-

@@ -1,73 +1,42 @@
 source flow/common/setup.tcl
 source flow/common/summary.tcl
 source flow/part/config.tcl
+source flow/common/eco.tcl
 set ::clock_tree_built 1
 open_stage 5_route.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_route.spef
+eco_start
+
+# CLOCK SLEW
+# Leaf nets that spread over a scattered group of registers, such as the table port's queue entries, left
+# five clock pins at 66 ps against the 60 ps limit at TT (run part-06). A leaf whose register pins see more
+# than 55 ps at SS gets a BUFx16f as its driver.
+set block [ord::get_db_block]
+set leaf_driver [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+            set worst [expr {max($worst, [get_property [get_pins [$inst getName]/CLK] slew_max_rise])}]
+        }
+    }
+    if {$worst <= 55.0 || $driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} continue
+    $driver swapMaster $leaf_driver
+    incr upsized
 }
-write_summary route
+puts "ECO: $upsized clock leaf drivers upsized"
 
 # REPAIR
-# Cells are locked while the repairs run, so that only new and resized cells move in legalisation. The nets
-# of every cell that changed lose their wires and are routed again. With nothing to repair, the routed
-# database goes on as it is.
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
-
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-}
-puts "ECO: [llength $changed] new or resized cells"
-
-if {[llength $changed]} {
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose
-
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
-        }
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "ECO: [dict size $nets] nets routed again"
-    global_route -end_incremental
-    global_connect
-
-    set_thread_count 8
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-    set_thread_count 4
-} else {
-    global_route -end_incremental
-}
+eco_finish
 
 write_db $build_dir/5_3_eco.odb

@@ -170,17 +170,14 @@ puts "late registers moved: $moved"
 estimate_parasitics -placement
 
 # PARTITION CLOCK SPINE
-# The partitions need their clock at the top's mean arrival less their own insertion delay (the mean of the
-# view's min and max clock tree paths), about 400 ps at SS, while the top's tree reaches the strip under them
-# at 300 to 450 ps. They get a spine of their own from the clock port: BUFx12 down the middle channel and then
-# east and west under the partitions, and a BUFx8 beside each pin, fed from the nearest spine buffer. Chains
-# of BUFx4 in front of the pins then bring every pin to the target.
+# The partitions' registers must be clocked with the top's, so each partition's clock pin needs the top's mean
+# arrival less the partition's own insertion delay (the mean of the view's min and max clock tree paths). The
+# partitions get a spine of their own from the clock port: BUFx12 down the middle channel, then one BUFx12
+# under each partition's clock pin, east and west, and a BUFx8 beside each pin.
 set view [read [open $views_dir/bfe_part_slow.lib]]
 set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $view]
 if {[llength $paths] != 4} { error "no clock tree paths in the partition's slow view" }
 set insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2}]
-set top_mean [mean_clock_arrival clk slow]
-set target [expr {$top_mean - $insertion}]
 
 set die_height [microns [[$block getDieArea] yMax]]
 set part_bottom [microns [[[lindex $partitions 0] getBBox] yMin]]
@@ -191,6 +188,12 @@ foreach part $partitions {
     dict set pin_x [$part getName] [microns $x]
 }
 set middle [expr {([microns [[[lindex $partitions 3] getBBox] xMax]] + [microns [[[lindex $partitions 4] getBBox] xMin]]) / 2}]
+
+set port_net [[$block findBTerm clk] getNet]
+set tree_roots {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend tree_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+}
 
 proc spine_buffer {name master driver x y} {
     set block [ord::get_db_block]
@@ -203,36 +206,43 @@ proc spine_buffer {name master driver x y} {
     $inst setPlacementStatus PLACED
     return $net
 }
-# A BUFx12 every 75 um or so, because a longer stage is slowed by its wire and a shorter one by the buffers.
-set spine_pitch 75.0
-proc spine_line {name driver x0 y0 x1 y1} {
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count [expr {max(1, int(ceil($length / $::spine_pitch - 1e-9)))}]
-    set taps {}
-    for {set index 1} {$index <= $count} {incr index} {
-        set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
-        set y [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
-        set driver [spine_buffer ${name}_$index BUFx12_ASAP7_75t_L $driver $x $y]
-        lappend taps [list $x $driver]
-    }
-    return $taps
-}
-set port_net [[$block findBTerm clk] getNet]
-set trunk [spine_line clkspine_trunk $port_net $middle [expr {$die_height - 4.0}] $middle $spine_y]
-set trunk_net [lindex $trunk end 1]
-foreach {side end} {east u_part7 west u_part0} {
-    set taps [spine_line clkspine_$side $trunk_net $middle $spine_y [dict get $pin_x $end] $spine_y]
-    foreach part $partitions {
-        set name [$part getName]
+set trunk_net [spine_buffer clkspine_port BUFx12_ASAP7_75t_L $port_net $middle [expr {$die_height - 4.0}]]
+set trunk_net [spine_buffer clkspine_channel BUFx12_ASAP7_75t_L $trunk_net $middle \
+    [expr {($die_height + $part_bottom) / 2}]]
+set trunk_net [spine_buffer clkspine_strip BUFx12_ASAP7_75t_L $trunk_net $middle $spine_y]
+foreach side {{u_part4 u_part5 u_part6 u_part7} {u_part3 u_part2 u_part1 u_part0}} {
+    set net $trunk_net
+    foreach name $side {
         set x [dict get $pin_x $name]
-        if {($side eq "east") != ($x > $middle)} continue
-        set tap [lindex [lsort -real -index 0 [lmap entry $taps {list [expr {abs([lindex $entry 0] - $x)}] [lindex $entry 1]}]] 0 1]
-        set local [spine_buffer clkbuf_$name BUFx8_ASAP7_75t_L $tap $x [expr {$spine_y - 1.0}]]
-        [$part findITerm clk] connect $local
+        set net [spine_buffer clkspine_$name BUFx12_ASAP7_75t_L $net $x $spine_y]
+        set local [spine_buffer clkbuf_$name BUFx8_ASAP7_75t_L $net $x [expr {$spine_y - 1.0}]]
+        [[$block findInst $name] findITerm clk] connect $local
     }
 }
 detailed_placement
 estimate_parasitics -placement
+
+# ROOT DELAY
+# The end partitions are about 600 um of spine from the port, so their pins cannot be reached much before
+# 500 ps at SS. Where the latest partition then runs behind the top's registers, the top's own tree is
+# delayed at its root by a chain of BUFx4, so that every partition can be brought to the target.
+set latest 0.0
+foreach part $partitions {
+    set latest [expr {max($latest, [get_property [get_pins [$part getName]/clk] arrival_max_rise])}]
+}
+set top_mean [mean_clock_arrival clk slow]
+set root_count [expr {int(round(($latest + $insertion - $top_mean) / $stage_delay))}]
+for {set index 0} {$index < $root_count} {incr index} {
+    insert_buffer -buffer_cell $delay_master -load_pins $tree_roots \
+        -location [list [expr {$middle - 4.0}] [expr {$die_height - 6.0}]] \
+        -buffer_name clkroot_$index -net_name clkroot_net_$index
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $tree_roots 0]] -filter direction==output]
+    set tree_roots [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+}
+detailed_placement
+estimate_parasitics -placement
+set top_mean [mean_clock_arrival clk slow]
+set target [expr {$top_mean - $insertion}]
 
 # Two passes of delay buffers bring each pin to the target, the second rounding to the nearest stage.
 set step [expr {2 * $partition_halo + 1.0}]
@@ -254,6 +264,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 set report [open $build_dir/reports/cts_partitions.txt w]
+puts $report [format "latest partition pin before delay %.1f ps, root delay %d buffers" $latest $root_count]
 puts $report [format "top mean %.1f ps, partition insertion %.1f ps, target %.1f ps at SS" $top_mean $insertion $target]
 foreach part $partitions {
     set name [$part getName]

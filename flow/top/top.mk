@@ -9,7 +9,7 @@ TOP_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 TOP_COMMON := flow/common/setup.tcl flow/top/setup.tcl flow/top/config.tcl constraints/bfe_top_func.sdc
 TOP_VIEWS := $(PART_VIEWS)/bfe_part.lef $(PART_VIEWS)/bfe_part_slow.lib $(PART_VIEWS)/bfe_part_fast.lib
 
-.PHONY: top-views top-synth top-floorplan top-place top-report-place top-cts top-grt top-route top-final top-gds \
+.PHONY: top-part-views top-views top-eco top-synth top-floorplan top-place top-report-place top-cts top-grt top-route top-final top-gds \
 	top-early clean-top
 
 define run_top
@@ -43,7 +43,7 @@ $(PART_VIEWS)/bfe_part_typical.lib: $(PART_VIEWS)/hash/views | $(LIB_STAMP)
 	$(call run_part_views,typical)
 endif
 
-top-views: $(TOP_VIEWS) $(PART_VIEWS)/bfe_part_typical.lib
+top-part-views: $(TOP_VIEWS) $(PART_VIEWS)/bfe_part_typical.lib
 
 # SYNTHESIS
 $(TOP_DIR)/hash/synth: FORCE
@@ -56,7 +56,13 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/hash/synth | $(LIB_STAMP)
 	@BUILD_DIR=$(TOP_DIR) DESIGN_JSON=$(TOP_DESIGN) $(YOSYS) -c flow/top/synth.tcl > $(TOP_DIR)/logs/1_synth.log 2>&1 \
 		|| { tail -30 $(TOP_DIR)/logs/1_synth.log; exit 1; }
 
-$(TOP_DIR)/hash/load: $(TOP_DIR)/1_synth.v $(TOP_VIEWS) FORCE
+# The partition's hand-off views are read as they lie, so that no top target starts a partition stage. Early
+# views in a folder of their own are made here.
+ifneq ($(PART_VIEWS),$(PART_DIR))
+TOP_VIEW_DEPS := $(TOP_VIEWS)
+endif
+
+$(TOP_DIR)/hash/load: $(TOP_DIR)/1_synth.v $(TOP_VIEW_DEPS) FORCE
 	$(call stamp,$< $(TOP_VIEWS) flow/top/load.tcl $(TOP_COMMON))
 
 $(TOP_DIR)/1_synth.odb: $(TOP_DIR)/hash/load
@@ -90,13 +96,28 @@ $(eval $(call top_stage,cts,3_place.odb,4_1_cts.odb))
 $(eval $(call top_stage,repair,4_1_cts.odb,4_cts.odb))
 $(eval $(call top_stage,grt,4_cts.odb,5_1_grt.odb))
 $(eval $(call top_stage,route,5_1_grt.odb,5_route.odb))
-$(eval $(call top_stage,final,5_route.odb,6_final.odb))
+
+# The ECO round reads the routed database's parasitics from a session of their own.
+$(TOP_DIR)/hash/extract: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$< flow/top/extract.tcl $(TOP_COMMON))
+
+$(TOP_DIR)/5_route.spef: $(TOP_DIR)/hash/extract
+	$(call run_top,flow/top/extract.tcl,5_2_extract)
+
+$(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.spef FORCE
+	$(call stamp,$< $(TOP_DIR)/5_route.odb flow/top/eco.tcl flow/common/eco.tcl flow/common/summary.tcl $(TOP_COMMON))
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/hash/eco
+	$(call run_top,flow/top/eco.tcl,5_3_eco)
+
+$(eval $(call top_stage,final,5_3_eco.odb,6_final.odb))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 
 # GDS
@@ -121,6 +142,33 @@ $(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/hash/gds
 		|| { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 
 top-gds: $(TOP_DIR)/$(TOP).gds
+
+# HAND-OFF VIEWS
+# Liberty one corner a session, with the partition's view of the same corner. The slow session writes the
+# abstract too.
+define run_top_views
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "openroad flow/top/views.tcl ($(1))"
+	@BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(PART_VIEWS) CORNER=$(1) $(OPENROAD) flow/top/views.tcl \
+		> $(TOP_DIR)/logs/7_views_$(1).log 2>&1 || { tail -30 $(TOP_DIR)/logs/7_views_$(1).log; exit 1; }
+endef
+
+$(TOP_DIR)/hash/views: $(TOP_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/6_final.spef $(PART_VIEWS)/bfe_part_typical.lib flow/top/views.tcl $(TOP_VIEWS))
+
+$(TOP_DIR)/$(TOP)_slow.lib $(TOP_DIR)/$(TOP).lef &: $(TOP_DIR)/hash/views | $(LIB_STAMP)
+	$(call run_top_views,slow)
+
+$(TOP_DIR)/$(TOP)_typical.lib: $(TOP_DIR)/hash/views | $(LIB_STAMP)
+	$(call run_top_views,typical)
+
+$(TOP_DIR)/$(TOP)_fast.lib: $(TOP_DIR)/hash/views | $(LIB_STAMP)
+	$(call run_top_views,fast)
+
+$(TOP_DIR)/$(TOP).v $(TOP_DIR)/$(TOP).spef $(TOP_DIR)/$(TOP).sdc: $(TOP_DIR)/$(TOP).%: $(TOP_DIR)/hash/views
+	cp $(TOP_DIR)/6_final.$* $@
+
+top-views: $(foreach view,_slow.lib _typical.lib _fast.lib .lef .v .spef .sdc,$(TOP_DIR)/$(TOP)$(view))
 
 $(TOP_DIR)/hash/report_place: $(TOP_DIR)/3_place.odb FORCE
 	$(call stamp,$< flow/top/report_place.tcl $(TOP_COMMON))

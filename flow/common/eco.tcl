@@ -1,0 +1,65 @@
+# Cells are locked while the repairs run, so that only new and resized cells move in legalisation. The nets
+# of every cell that changed lose their wires and are routed again. With nothing to repair, the routed
+# database goes on as it is.
+proc eco_start {} {
+    global before
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/5_route.spef
+    }
+    write_summary route
+
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+}
+
+proc eco_finish {} {
+    global before
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    puts "ECO: [llength $changed] new or resized cells"
+
+    if {![llength $changed]} {
+        global_route -end_incremental
+        return
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO: [dict size $nets] nets routed again"
+    global_route -end_incremental
+    global_connect
+
+    set_thread_count 8
+    detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -verbose 1
+    set_thread_count 4
+}
