@@ -8,7 +8,9 @@ can rely on. The ports and formats are specified in the interface document.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels into build/views/:
+``make views`` builds the partition's hand-off views into build/bfe_part/, and
+``make top-gds top-views`` the top's into build/bfe_top/, each named after its
+level (``bfe_top.gds``, ``bfe_top.lef``, ``bfe_top_slow.lib`` and so on):
 
 ==========================  ==============================================
 View                        Content

@@ -63,3 +63,27 @@ proc eco_finish {} {
     detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -verbose 1
     set_thread_count 4
 }
+
+# Leaf nets that spread over a scattered group of registers can miss the clock pin slew limit (60 ps at TT).
+# A leaf whose register pins see more than the given slew at SS gets a BUFx16f as its driver.
+proc upsize_clock_leaves {limit} {
+    set leaf_driver [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set upsized 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set worst 0.0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+                set worst [expr {max($worst, [get_property [get_pins [$inst getName]/CLK] slew_max_rise])}]
+            }
+        }
+        if {$worst <= $limit || $driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} continue
+        $driver swapMaster $leaf_driver
+        incr upsized
+    }
+    puts "ECO: $upsized clock leaf drivers upsized"
+}

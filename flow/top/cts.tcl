@@ -30,10 +30,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
     -sink_clustering_enable -sink_clustering_max_diameter 60
 set_propagated_clock [all_clocks]
 
-# Clock buffers take their rows
+# Clock buffers take their rows. Clock wires longer than 80 um are buffered, because leaves that the
+# default (151 um) left long reached 100 to 219 ps of slew at SS (run top-11). The balance below absorbs the
+# delay that this adds.
 detailed_placement
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 80
 detailed_placement
 estimate_parasitics -placement
 

@@ -7,6 +7,9 @@ open_top_stage 5_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 eco_start
 
+# CLOCK SLEW
+upsize_clock_leaves 55.0
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin 5

@@ -118,6 +118,27 @@ foreach part [$block getInsts] {
     set spine_floor [lindex $rows end]
 }
 
+# WRITE BROADCAST
+# The broadcast registers stand at the middle of the strip, under the spine rows, so that no partition's
+# write pins lie more than about 400 um away. Left to the placer, they sat beside the decoder at the west
+# end, and the write bus missed setup into the east partitions by up to 131.7 ps at global route (run top-11).
+set middle_x [expr {[microns [[$block getDieArea] dx]] / 2}]
+set rows {}
+for {set row 1} {$row <= $spine_rows} {incr row} {
+    lappend rows [expr {$spine_floor - $row * $row_height}]
+}
+set entries {}
+foreach iterm [[$block findInst u_part0] getITerms] {
+    if {![string match wr_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach inst [registers_at [get_pins u_part0/[[$iterm getMTerm] getName]] fanin] {
+        if {[info exists taken($inst)]} continue
+        set taken($inst) 1
+        lappend entries [list $middle_x $inst]
+    }
+}
+if {[llength $entries] < 130} { error "only [llength $entries] write broadcast registers found" }
+puts "write broadcast: [place_in_rows $entries $rows] registers"
+
 # RESET PIPELINE
 # The synchroniser and the stages that serve the top's own units stand in the middle of the strip, because
 # the last of them resets registers at both ends of the die. The partitions' copies are already under them.
