@@ -15,7 +15,10 @@ module bfe_counters (
   // COUNT FLAGS
   // The flags are registered with the output spine and the counters add
   // them at the edge that drives the result. This keeps the 32-bit
-  // increments off the long wires from the partitions.
+  // increments off the long wires from the partitions. The flags have no
+  // reset of their own, because the spine's valid is held low through reset
+  // and clears them one edge later. The top's reset reached the flags under
+  // the far partitions 67 ps late (run top-12).
   logic [7:0] lookup;
   logic [7:0] drop_flag;
   logic [7:0] miss_flag;
@@ -26,13 +29,8 @@ module bfe_counters (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop_flag <= '0;
-      miss_flag <= '0;
-    end else begin
-      drop_flag <= lookup & res_drop;
-      miss_flag <= lookup & ~(res_isid_hit & res_da_hit);
-    end
+    drop_flag <= lookup & res_drop;
+    miss_flag <= lookup & ~(res_isid_hit & res_da_hit);
   end
 
   // COUNTERS

@@ -27,12 +27,16 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# After the timing repairs the design is routed again from the start. Routed incrementally, the hold buffers
-# left congestion that its few rip-up rounds could not clear (GRT-0116, run top-09).
+# The changed nets are routed again incrementally, so that the repaired paths keep their routes. Routed from
+# the start instead, the design lost what the repair had gained (-71.0 ps repaired, -131.7 ps rerouted, run
+# top-11). The hold buffers left some congestion that the incremental rounds could not clear (GRT-0116, run
+# top-09), so it is allowed here, reported, and left to the detailed router.
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+global_route -start_incremental
 detailed_placement
-global_route -congestion_report_file $build_dir/reports/route_congestion_repair.rpt -verbose
+global_route -end_incremental -allow_congestion -congestion_iterations 100 \
+    -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
 write_summary grt
