@@ -108,15 +108,26 @@ One clock, ``clk``, drives every register and macro. Mode ``func`` runs it at
 
 - Clock gates (``bfe_clock_gate``, the kit's ICG with its test enable on
   ``scan_en``) sit on the wide registers: the B-MAC and I-SID way read
-  registers, the descriptor field pipeline and the port and spine registers,
-  each enabled by its stage valid.
-- The partition's tree is built from a plan: the nine macro clock pins are
-  taken off the tree before clock tree synthesis and joined to the register
-  tree after it, so the macros and the registers beside them are balanced
-  together.
-- At the top, the port registers of all pipes hang on one balanced branch, so
-  their arrivals lie within the port-skew limit, and the tree is balanced
-  against the partitions' insertion delay.
+  registers, the descriptor field pipeline and the spine registers, each
+  enabled by its stage valid. The pipe port registers load every cycle,
+  because a gate there must open ahead of registers spread along the whole
+  edge, and its enable arrives too late (runs top-07 and top-09).
+- The partition's tree is built from a plan: the macro clock pins are taken
+  off the tree before clock tree synthesis and joined to the register tree
+  after it, so the macros and the registers beside them are balanced
+  together. Its insertion delay is 248 to 388 ps at SS (run part-06).
+- At the top, the tree builder builds the tree of the top's own registers,
+  and every clock gate and leaf of registers is then padded to a common
+  arrival, so the port registers of all pipes arrive within the port-skew
+  limit.
+- The partitions are fed by a spine of their own from the clock port, down
+  the middle channel and then east and west under their clock pins. Their
+  pins must arrive at the top's mean arrival less the partition's insertion
+  delay (318 ps, the mean of the view's shortest and longest tree paths). The
+  end partitions lie about 600 um of spine from the port and cannot be
+  reached before about 500 ps, so the top's own tree is delayed at its root
+  until it runs that much behind, and the nearer partitions are padded to
+  the same target (run top-11).
 
 Reset
 -----
@@ -214,7 +225,11 @@ are on their south edges.
   registers sit in the strip under its partition, so the gather of one pipe's
   bits from the whole edge is a single register-to-register path.
 - The configuration decoder, read-back merge and counters sit in the strip.
-  ``clk``, ``rst_n`` and the scan ports are on the north edge at the middle
+  The write broadcast registers stand at the middle of the strip under the
+  spine rows, so that no partition's write pins lie more than about 400 um
+  from them. Beside the decoder at the west end, they missed setup into the
+  east partitions by up to 190 ps at global route (run top-11).
+- ``clk``, ``rst_n`` and the scan ports are on the north edge at the middle
   channel, and the clock trunk runs down that channel to the strip.
 - Signals route on M1 to M7, and only on M7 over the partitions. M8 and M9
   carry power only, as a mesh fed from the bump positions given to sign-off.

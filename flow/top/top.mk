@@ -71,9 +71,10 @@ $(TOP_DIR)/1_synth.odb: $(TOP_DIR)/hash/load
 top-synth: $(TOP_DIR)/1_synth.odb
 
 # FLOORPLAN AND PLACEMENT
+# Every stage times the partitions by their views, so their content is part of each stamp.
 define top_stage
 $(TOP_DIR)/hash/$(1): $(TOP_DIR)/$(2) FORCE
-	$$(call stamp,$$< flow/top/$(1).tcl $(TOP_COMMON))
+	$$(call stamp,$$< flow/top/$(1).tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_DIR)/$(3): $(TOP_DIR)/hash/$(1)
 	$$(call run_top,flow/top/$(1).tcl,$(basename $(3)))
@@ -105,7 +106,7 @@ $(TOP_DIR)/5_route.spef: $(TOP_DIR)/hash/extract
 	$(call run_top,flow/top/extract.tcl,5_2_extract)
 
 $(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.spef FORCE
-	$(call stamp,$< $(TOP_DIR)/5_route.odb flow/top/eco.tcl flow/common/eco.tcl flow/common/summary.tcl $(TOP_COMMON))
+	$(call stamp,$< $(TOP_DIR)/5_route.odb flow/top/eco.tcl flow/common/eco.tcl flow/common/summary.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/hash/eco
 	$(call run_top,flow/top/eco.tcl,5_3_eco)
