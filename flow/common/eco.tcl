@@ -44,8 +44,24 @@ proc eco_finish {} {
     }
     check_placement -verbose
 
-    set nets {}
+    # The nets of the changed cells' neighbours are routed again too. Kept, a neighbour's pin that a new cell
+    # had covered stopped the router with DRT-1231 (run top-11).
+    set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    set area [odb::newSetFromRect 0 0 0 0]
     foreach inst $changed {
+        set box [$inst getBBox]
+        set area [odb::orSet $area [odb::newSetFromRect [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]]
+    }
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set rect [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[llength [odb::getRectangles [odb::andSet $area $rect]]]} { lappend touched $inst }
+    }
+    set nets {}
+    foreach inst $touched {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
