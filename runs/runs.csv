@@ -25,3 +25,7 @@ part-06-route,2026-12-25,detailed route,-84.7,-1996.9,8.7,0,0,3176,22659
 part-06-eco,2026-12-25,sign-off (ECO round on the routed database),19.6,0.0,3.7,0,0,3178,22662
 top-09-grt,2026-12-25,global route with repair (congested after repair),-77.2,-1928.7,10.0,0,-,267860,-
 top-10-cts,2026-12-25,clock tree (stopped: partitions unreachable),-,-,-,-,-,267860,-
+top-11-route,2026-12-25,detailed route (ECO round stopped: DRT-1231),-33.1,-108.7,-19.4,0,0,267860,29621
+top-12-grt,2026-12-25,global route (routed again after repair),-182.7,-2248.3,1.3,0,-,267860,28861
+top-13-grt,2026-12-25,global route with repair,-42.7,-273.6,9.4,0,-,267860,29211
+top-13-route,2026-12-25,sign-off (routed; ECO round stopped: DRT-1231),-60.0,-178.3,-27.5,0,0,267860,29211

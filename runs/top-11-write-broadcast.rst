@@ -63,4 +63,10 @@ reports it for the detailed router.
 Detailed route trial (run top-11)
 ---------------------------------
 
-The router's first round took about 25 minutes on 8 threads and left 6,100 markers.
+The router reached 0 markers in 38 minutes on 8 threads (6,100 after its first round). On the extracted
+wires the top then missed setup by 33.1 ps and hold by 19.4 ps, about 100 ps better in setup than at global
+route. Its ECO round repaired the estimate with 403 new or resized cells and routed 789 nets again, and the
+router stopped with DRT-1231 on a pin of an untouched register
+(``u_counters.g_pipe[0].drops[12]$_SDFF_PN0_/D``) that a new cell had covered. Routing the nets of the
+changed cells' neighbours too (4,426 nets) passed the router's first round on the same database, and that
+try was stopped there to free the machine for run top-13.

@@ -24,6 +24,28 @@ sdc = ["constraints/bfe_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/bfe_top_shift.sdc"]
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan flops replace the plain ones after the floorplan, and the top's chains join the partitions' chains after global placement"
+stage = "layout"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.meta"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters only the two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["u_part*.scan_in*"]
+modes = ["func"]
+reason = "the scan chains are idle in functional mode, with scan_en held at 0, so no scan input is captured"
+
 # SCAN PORTS IN FUNCTIONAL MODE
 # The tester leaves the chains idle, so these ports carry a nominal outside delay of 100 ps
 [[timing.port]]

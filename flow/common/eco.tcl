@@ -44,28 +44,12 @@ proc eco_finish {} {
     }
     check_placement -verbose
 
-    # The nets of the changed cells' neighbours are routed again too. Kept, a neighbour's pin that a new cell
-    # had covered stopped the router with DRT-1231 (run top-11).
-    set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-    set area [odb::newSetFromRect 0 0 0 0]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set area [odb::orSet $area [odb::newSetFromRect [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]]
-    }
-    set touched {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set rect [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {[llength [odb::getRectangles [odb::andSet $area $rect]]]} { lappend touched $inst }
-    }
+    # Every signal and clock net loses its wires and is routed again from the guides. Routing only the nets
+    # of the changed cells and their neighbours stopped the router with DRT-1231 on the pin of an untouched
+    # register that a new cell had covered (runs top-11 and top-13).
     set nets {}
-    foreach inst $touched {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
-        }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
     }
     dict for {name net} $nets {
         set wire [$net getWire]

@@ -9,7 +9,7 @@ placed eight times (`u_part0` to `u_part7`, each with ten SEC-DED SRAMs at
 five B-MAC ways), and the top `bfe_top` with the pipe ports, spine,
 configuration decoder, read-back merge and counters.
 
-![Top level after routing](runs/TOP_PICTURE)
+![Top level after routing](runs/top-13-route.png)
 
 The specification is in doc/: the plan (structure, floorplan, clocking),
 the interface (everything seen at the ports, bit by bit), the integration
@@ -34,7 +34,20 @@ the partition, and the top's outline does not depend on its own cell area.
 
 ## Status
 
-STATUS_TEXT
+Figures come from commit `ec0a0ae` (partition run part-06 and its sign-off),
+`e26ab38` (bench, coverage, mutants and the four-state simulation of the
+frozen RTL) and `19a5a40` (top run top-13, built by that commit's scripts,
+with its ECO round stopped as described below). Earlier runs name their
+commits in their records.
+
+The partition is signed off: `signoff run signoff/bfe_part.toml` gives
+SIGNOFF PASS on its routed database (run part-06). The top is routed,
+filled, streamed with the partitions merged, and has its hand-off views, but
+it is not signed off. Its ECO round on the routed database stopped in the
+router (DRT-1231), so the top's own setup and hold misses after routing
+remain, and flat timing of the whole block finds setup misses on the write
+bus into the partitions that the partition's timing view does not show.
+Revision B is not started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,9 +63,12 @@ STATUS_TEXT
 | Partition setup / hold, routed | 0 ps or better | +19.6 ps / +3.7 ps | part-06 |
 | Partition IR drop, power | at most 1% | 0.66% at 49.3 mW | part-06 |
 | Top outline | 3:1, channels at most 12 um | 896.2 x 298.9 um (2.998), 11.6 um | `make check-targets-top` |
-| SLVT share per level | at most 28% | 0.9% / TOP_SLVT | `make check-targets-*` |
-| Port register skew at the top | within 30 ps of the mean | TOP_SKEW | `make check-targets-top` |
-TOP_ROWS
+| SLVT share per level | at most 28% | 0.9% / 2.4% | `make check-targets-*` |
+| Port register skew at the top | within 30 ps of the mean | 45.9 ps spread at SS, none beyond 30 ps of the mean | top-13 |
+| Top setup / hold, routed (partition views) | 0 ps or better | -60.0 ps / -27.5 ps | top-13 |
+| Flat timing, whole block | 0 ps or better | setup -207.3 ps (SS), hold -32.6 ps | top-13, `make flat-timing` |
+| Top routing | no overflow, no marker | 0 overflow, 0 markers, 998 mm of wire | top-13 |
+| Top full sign-off | SIGNOFF PASS | OPEN: see the list below (run top-13) | top-13 |
 | Revision B (ECT fast failover) | both revisions signed off | not started | open |
 
 Every open item stands in signoff/pending with its figure.
@@ -80,7 +96,11 @@ hand-off views, runs the sign-off command at both levels, and then our own
 checks: scan shift through every chain, the netlist and floorplan checks,
 the target checks (`scripts/check_targets.tcl`), flat timing of the whole
 block in sta (`scripts/flat_sta.tcl`) and the four-state simulation. It takes
-hours. SIGNOFF_RUN_TEXT
+hours, and has not yet run end to end from a clean checkout. Every level
+has been built by its targets in stages, and the top's last three stages
+(fill, GDS, views) ran by hand on the routed database of run top-13, because
+its ECO stage stopped in the router. `make flat-timing` fails today with the
+figures above.
 
 Stage targets are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco`, `final`, `gds` and `views` for the partition, and `top-place`,
