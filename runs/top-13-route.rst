@@ -60,7 +60,27 @@ kernel for memory (18 GB) when the top's sign-off DRC ran beside it. It has not 
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run signoff/bfe_top.toml`` ran in full, both modes, in about 70 minutes (DRC 27 minutes of
+it). Passed: lock, design, bench, coverage, mutants, size, structure, gatesim, antenna, DRC, LVS,
+parasitics, corners, grid, power, placement, macros, exceptions, constrained and sdc. Several of these
+reported a pending row with nothing under it, and those rows are gone. Open, with their rows in
+signoff/pending:
+
+- ``slack``: setup -60.0 ps on 10 endpoints at SS, hold -32.6, -29.9 and -27.5 ps at SS, TT and FF.
+- ``electrical``: 71 pins over the 320 ps slew limit at SS, 571 ps at the worst, on the wires from the
+  decoder to the broadcast registers in the middle of the strip.
+- ``clocks``: port registers up to 56.3 ps from the mean arrival of all registers against 47.1 ps
+  (162 of 1,688), and 69.6 ps of clock pin slew at TT on 5 pins.
+- ``equiv`` and ``rtl`` compared the scan ports, which ``[[inserted]]`` did not list yet. With the entry
+  added, ``--only equiv,rtl`` passes both.
+- ``crossings``: ``rst_n`` into its synchroniser and ``scan_in`` into the partitions' chains had no
+  ``[[crossing]]`` entry. Both are listed now and have not been run again.
+
+IR_ROUTING_LEVELS
+
+Our port skew item (``scripts/check_targets.tcl``) measures the port registers against their own mean and
+passed, while sign-off measures them against the mean of all registers. The item must take the same
+reference, and is listed as a weakness until it does.
 
 Flat timing
 -----------

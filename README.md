@@ -71,7 +71,12 @@ Revision B is not started.
 | Top full sign-off | SIGNOFF PASS | OPEN: see the list below (run top-13) | top-13 |
 | Revision B (ECT fast failover) | both revisions signed off | not started | open |
 
-Every open item stands in signoff/pending with its figure.
+Every open item stands in signoff/pending with its figure. Known weaknesses:
+our own port skew item measures the port registers against their own mean,
+where sign-off takes the mean of all registers, so it passed where sign-off
+does not. The partition's hold margin (+3.7 ps) is below the 4 to 6 ps that
+flat timing can take inside a block. Every figure through the SRAMs rests on
+their typical-only timing views and is an estimate.
 
 ## Build and test
 
