@@ -69,14 +69,19 @@ signoff/pending:
 - ``slack``: setup -60.0 ps on 10 endpoints at SS, hold -32.6, -29.9 and -27.5 ps at SS, TT and FF.
 - ``electrical``: 71 pins over the 320 ps slew limit at SS, 571 ps at the worst, on the wires from the
   decoder to the broadcast registers in the middle of the strip.
+- ``ir``: 4.87% static drop on VDD and 4.07% on VSS against 2%, worst inside ``u_part0`` at the west end,
+  with the 140 bumps of ``signoff/bfe_top.toml``.
 - ``clocks``: port registers up to 56.3 ps from the mean arrival of all registers against 47.1 ps
   (162 of 1,688), and 69.6 ps of clock pin slew at TT on 5 pins.
 - ``equiv`` and ``rtl`` compared the scan ports, which ``[[inserted]]`` did not list yet. With the entry
   added, ``--only equiv,rtl`` passes both.
 - ``crossings``: ``rst_n`` into its synchroniser and ``scan_in`` into the partitions' chains had no
-  ``[[crossing]]`` entry. Both are listed now and have not been run again.
+  ``[[crossing]]`` entry. Both are listed now, and ``--only crossings`` then passes.
 
-IR_ROUTING_LEVELS
+Routing passed with no marker. ``levels`` stayed open: the partition's PASS report of run part-06 had read
+``rtl/bfe_counters.sv`` in its bench before the counter flags changed, so the partition was run again after
+this run. The verdict was SIGNOFF FAIL, because the checks that passed still carried pending rows from run
+top-08 and crossings had no entries. Those rows are gone now, so the same layout would read OPEN.
 
 Our port skew item (``scripts/check_targets.tcl``) measures the port registers against their own mean and
 passed, while sign-off measures them against the mean of all registers. The item must take the same

@@ -36,9 +36,10 @@ the partition, and the top's outline does not depend on its own cell area.
 
 Figures come from commit `ec0a0ae` (partition run part-06 and its sign-off),
 `e26ab38` (bench, coverage, mutants and the four-state simulation of the
-frozen RTL) and `19a5a40` (top run top-13, built by that commit's scripts,
-with its ECO round stopped as described below). Earlier runs name their
-commits in their records.
+frozen RTL), `19a5a40` (top run top-13, built by that commit's scripts,
+with its ECO round stopped as described below) and `6a6da68` (the top's
+full sign-off of run top-13, and the partition's sign-off again on the same
+RTL). Earlier runs name their commits in their records.
 
 The partition is signed off: `signoff run signoff/bfe_part.toml` gives
 SIGNOFF PASS on its routed database (run part-06). The top is routed,
@@ -68,7 +69,8 @@ Revision B is not started.
 | Top setup / hold, routed (partition views) | 0 ps or better | -60.0 ps / -27.5 ps | top-13 |
 | Flat timing, whole block | 0 ps or better | setup -207.3 ps (SS), hold -32.6 ps | top-13, `make flat-timing` |
 | Top routing | no overflow, no marker | 0 overflow, 0 markers, 998 mm of wire | top-13 |
-| Top full sign-off | SIGNOFF PASS | OPEN: see the list below (run top-13) | top-13 |
+| Top IR drop | at most 2% | 4.87% VDD, 4.07% VSS | top-13 |
+| Top full sign-off | SIGNOFF PASS | FAIL in run top-13: 20 checks pass; slack, slew, clocks and IR open; crossings, equiv and rtl pass once configured | top-13 |
 | Revision B (ECT fast failover) | both revisions signed off | not started | open |
 
 Every open item stands in signoff/pending with its figure. Known weaknesses:
