@@ -23,6 +23,12 @@ SPEF                        Parasitics of each level
 SDC                         Constraints by mode (``func``, ``shift``)
 ==========================  ==============================================
 
+The partition's timing models give each input one setup and one hold value.
+Setup is taken at a 320 ps input edge and hold at an ideal edge, and every
+input but ``clk`` carries a 150 ps slew limit, which the top's repair and its
+sign-off enforce. The gap between the two edges covers the 5% derate on the
+partition's own paths, which the models leave out.
+
 The SRAMs have a typical timing view only. Every figure that rests on it is an
 estimate, and sign-off derates the macros by 10%.
 

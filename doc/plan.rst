@@ -251,6 +251,30 @@ The static IR drop is within 3% per rail, shared as 1% inside a partition and
 taken at 1.4 mW and each 256x64 at 0.9 mW. The partition's grid runs to M6 and
 the top's mesh on M8 and M9 reaches it through M7.
 
+======  ====================  ==========  =====================================
+Layer   Width / spacing (um)  Pitch (um)  Role
+======  ====================  ==========  =====================================
+M1, M2  0.018 rails           0.54        cell rails in the strip
+M5      0.120 / 0.072         5.4         strip straps
+M6      0.288 / 0.096         5.4         strip straps, partitions' supply pins
+M7      0.544 / 0.352         2.7         whole die, meets the partitions' M6
+M8      1.6 / 1.6             7.2         mesh
+M9      1.6 / 1.6             7.2         mesh, bump landing
+======  ====================  ==========  =====================================
+
+The bumps form a checkerboard of VDD and VSS at a 43.2 um pitch, 140 in all.
+Each 16 um pad is centred on an M9 strap of its rail and lands on the three
+straps of its rail under it. ``scripts/bump_sources.tcl`` (``make
+top-bump-sources``) writes these landing points into the top's sign-off
+configuration from the floorplan.
+
+At the top, sign-off draws each partition's current from the middle of its M6
+straps, a line down the partition's centre, so the top's mesh must carry the
+whole partition current sideways to that line. With M7 at 10.8 um and M8 and
+M9 at 21.6 um the line sat 4.9% below the supply (run top-13). The same layout
+with the grid above and these pads read 1.1% on VDD (the grid study in the
+record of run top-14), well inside the top's 2%.
+
 Scan
 ----
 

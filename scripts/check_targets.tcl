@@ -65,7 +65,8 @@ if {[info exists ::env(CHECK_CORNER)]} {
 
     # Port registers
     # A port register takes its D from a pipe input pin or drives a pipe output pin. Each arrival is taken
-    # midway between the early and the late figure, as the sign-off counts it.
+    # midway between the early and the late figure, and set against the mean arrival of all registers of clk,
+    # which the sign-off's mean_clock_arrival gives once the SDC has sourced it.
     if {$level eq "top"} {
         set data_pins {}
         foreach pin [all_registers -data_pins] { dict set data_pins [get_full_name $pin] 1 }
@@ -89,7 +90,9 @@ if {[info exists ::env(CHECK_CORNER)]} {
         }
         if {![dict size $arrivals]} { error "no port registers found" }
         set times [dict values $arrivals]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {[info commands mean_clock_arrival] eq ""} { error "the SDC does not source the sign-off's mean_clock_arrival" }
+        set mean [mean_clock_arrival clk]
+        if {$mean == 0} { error "clk has no propagated arrival at its registers" }
         puts "MEASURE port_skew [list [llength $times] $inputs $mean [tcl::mathfunc::min {*}$times] \
             [tcl::mathfunc::max {*}$times]]"
 
@@ -396,11 +399,41 @@ proc figure {corner name} {
 }
 
 # PORT SKEW
-# The specification's limits give no port-skew figure, so this takes the sign-off's bound for ASAP7, 30 ps
-# from the mean, the lesser of 30 ps and 5% of the period.
+# The specification's limits give the period of clk in functional mode, and a named entry can only shorten
+# that of "*". The sign-off's clock rule for ASAP7 keeps port registers within 5% of it or 30 ps of the mean
+# arrival, whichever is wider, at every corner.
+proc functional_period {file} {
+    set handle [open $file]
+    set entries {}
+    set inside 0
+    foreach line [split [read $handle] \n] {
+        set line [string trim [regsub {#.*$} $line {}]]
+        if {[string match {\[*} $line]} {
+            if {$inside} { lappend entries $entry }
+            set inside [expr {$line eq {[[timing.clock]]}}]
+            set entry {}
+        } elseif {$inside && [regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
+            dict set entry $key $value
+        }
+    }
+    if {$inside} { lappend entries $entry }
+    close $handle
+    set periods {}
+    foreach entry $entries {
+        if {![dict exists $entry name] || [dict get $entry name] ni {{"clk"} {"*"}}} continue
+        if {[dict exists $entry modes] && ![string match {*"func"*} [dict get $entry modes]]} continue
+        if {![dict exists $entry period_ns]} continue
+        if {![string is double -strict [dict get $entry period_ns]]} { error "unread period_ns in $file" }
+        lappend periods [expr {1000.0 * [dict get $entry period_ns]}]
+    }
+    if {![llength $periods]} { error "$file gives clk no period_ns in functional mode" }
+    return [tcl::mathfunc::min {*}$periods]
+}
+
 if {$level eq "top"} {
     measure port_skew {
-        set skew_limit 30.0
+        set period [functional_period [setting CHECK_LIMITS signoff/bfe_top.limits.toml]]
+        set skew_limit [expr {max(0.05 * $period, 30.0)}]
         set ok 1
         set details {}
         foreach corner {slow fast} {
@@ -418,12 +451,12 @@ if {$level eq "top"} {
             foreach entry [lrange $beyond 0 4] {
                 puts [format "  %s %+.1f ps from the mean at %s" [lindex $entry 0] [lindex $entry 1] $corner]
             }
-            lappend details [format "%s mean %.1f ps, %.1f to %.1f (spread %.1f), %d beyond" \
-                [dict get {slow SS fast FF} $corner] $mean $low $high [expr {$high - $low}] [llength $beyond]]
+            lappend details [format "%s mean of all registers %.1f ps, port registers %.1f to %.1f (spread %.1f), %d of %d beyond" \
+                [dict get {slow SS fast FF} $corner] $mean $low $high [expr {$high - $low}] [llength $beyond] $count]
         }
         set parasitics [lindex [figure slow parasitics] 0 0]
-        verdict $ok port_skew [format "%d port registers (%d behind input pins), %s, at most %.0f ps from the mean, parasitics %s" \
-            $count $inputs [join $details {; }] $skew_limit $parasitics]
+        verdict $ok port_skew [format "%d port registers (%d behind input pins), %s, at most %.2f ps from the mean (5%% of %.0f ps, 30 at least), parasitics %s" \
+            $count $inputs [join $details {; }] $skew_limit $period $parasitics]
     }
 }
 

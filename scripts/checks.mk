@@ -7,7 +7,7 @@ TARGETS_PART_DB ?= $(PART_DIR)/6_final.odb
 TARGETS_PART_SPEF ?= $(PART_DIR)/6_final.spef
 TARGETS_TOP_DB ?= $(TOP_DIR)/6_final.odb
 TARGETS_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
-TARGETS_FAULTS := slvt_share utilisation channels outline pin_order port_skew clock_slew
+TARGETS_FAULTS := slvt_share utilisation channels outline pin_order port_skew port_mean clock_slew
 TARGETS_LINES := '^(PASS|FAIL|OPEN|TARGETS|  )'
 
 .PHONY: check-targets-part check-targets-top check-targets-fault $(addprefix check-targets-fault-,$(TARGETS_FAULTS))
@@ -44,14 +44,14 @@ $(FAULT_DIR)/top_clean.log: $(TARGETS_TOP_DB) FORCE | $(LIB_STAMP)
 	@mkdir -p $(FAULT_DIR)
 	@-$(call run_targets,top,$<,$(TARGETS_TOP_SPEF),$@,CHECK_PENDING=/dev/null)
 
-# item, level, bad database, parasitics, further settings, pattern that names the fault
+# fault, level, bad database, parasitics, further settings, pattern that names the fault, item if not the fault
 define expect_fault
 	@if $(call run_targets,$(2),$(3),$(4),$(FAULT_DIR)/$(1).log,CHECK_PENDING=/dev/null $(5)); then \
 		echo "check_targets passed the bad input of $(1)"; exit 1; fi
-	@grep -E '^FAIL $(1):' $(FAULT_DIR)/$(1).log
+	@grep -E '^FAIL $(or $(7),$(1)):' $(FAULT_DIR)/$(1).log
 	@grep -Eq '$(6)' $(FAULT_DIR)/$(1).log || { echo "the fault of $(1) is not named"; exit 1; }
 	@for item in $$(grep -oE '^FAIL [a-z_]+' $(FAULT_DIR)/$(1).log | cut -d' ' -f2 | sort -u); do \
-		if [ $$item != $(1) ] && ! grep -q "^FAIL $$item:" $(FAULT_DIR)/$(2)_clean.log; then \
+		if [ $$item != $(or $(7),$(1)) ] && ! grep -q "^FAIL $$item:" $(FAULT_DIR)/$(2)_clean.log; then \
 			echo "the bad input of $(1) also fails $$item"; exit 1; fi; done
 	@echo "check_targets refused the bad input of $(1)"
 endef
@@ -88,6 +88,12 @@ check-targets-fault-pin_order: $(FAULT_DIR)/top_clean.log
 check-targets-fault-port_skew: $(FAULT_DIR)/top_clean.log
 	$(call build_fault,clock_delay,$(TARGETS_TOP_DB),$(FAULT_DIR)/clock_delay.odb)
 	$(call expect_fault,port_skew,top,$(FAULT_DIR)/clock_delay.odb,,,^  p3_res_valid.* ps from the mean at slow)
+
+# Registers outside the pipe ports run late, so the port registers stand early against the mean of all
+# registers while their own spread is unchanged. Every port register must then be beyond at SS.
+check-targets-fault-port_mean: $(FAULT_DIR)/top_clean.log
+	$(call build_fault,register_delay,$(TARGETS_TOP_DB),$(FAULT_DIR)/register_delay.odb)
+	$(call expect_fault,port_mean,top,$(FAULT_DIR)/register_delay.odb,,,SS mean .* ([0-9]+) of \1 beyond;,port_skew)
 
 check-targets-fault-clock_slew: $(FAULT_DIR)/top_clean.log
 	@mkdir -p $(FAULT_DIR)

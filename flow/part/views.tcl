@@ -38,6 +38,23 @@ if {[file exists $spef]} {
 file mkdir $views_dir
 write_timing_model -library_name bfe_part_$corner -cell_name bfe_part $views_dir/bfe_part_$corner.lib
 
+# INPUT SLEW LIMIT
+# The model carries no slew limit, so the top would let a broadcast net reach the partition with an edge of
+# 1.5 ns (run top-13), far beyond the one its arcs were taken at. Every input but the clock gets 150 ps.
+set handle [open $views_dir/bfe_part_$corner.lib]
+set model [read $handle]
+close $handle
+set limited 0
+set pattern {(pin\("([^"]+)"\) \{\n\s*direction : input;\n)}
+set model [regsub -all $pattern $model "\\1      max_transition : 150;\n"]
+set model [regsub -all {(pin\("clk"\) \{\n\s*direction : input;\n)      max_transition : 150;\n} $model {\1}]
+set limited [regexp -all {max_transition : 150;} $model]
+if {$limited < 100} { error "only $limited partition inputs got a slew limit" }
+set handle [open $views_dir/bfe_part_$corner.lib w]
+puts -nonewline $handle $model
+close $handle
+puts "views: $limited inputs limited to 150 ps"
+
 # ABSTRACT
 # Every layer that the partition uses is blocked whole, so the top routes over it on M7 alone.
 if {$corner eq "slow"} {

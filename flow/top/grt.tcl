@@ -1,5 +1,6 @@
 source flow/top/setup.tcl
 source flow/common/summary.tcl
+source flow/top/partitions.tcl
 set ::clock_tree_built 1
 open_top_stage 4_cts.odb
 
@@ -23,6 +24,7 @@ write_summary grt_before_repair
 # Started ahead of repair_timing, incremental routing stopped inside it with GRT-0228 (run top-07).
 repair_design
 global_route -start_incremental
+move_off_partitions
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -34,6 +36,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
+move_off_partitions
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 100 \
     -congestion_report_file $build_dir/reports/route_congestion_repair.rpt

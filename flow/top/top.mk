@@ -9,7 +9,7 @@ TOP_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 TOP_COMMON := flow/common/setup.tcl flow/top/setup.tcl flow/top/config.tcl constraints/bfe_top_func.sdc
 TOP_VIEWS := $(PART_VIEWS)/bfe_part.lef $(PART_VIEWS)/bfe_part_slow.lib $(PART_VIEWS)/bfe_part_fast.lib
 
-.PHONY: top-part-views top-views top-eco top-synth top-floorplan top-place top-report-place top-cts top-grt top-route top-final top-gds \
+.PHONY: top-part-views top-views top-eco top-bump-sources top-synth top-floorplan top-place top-report-place top-cts top-grt top-route top-final top-gds \
 	top-early clean-top
 
 define run_top
@@ -74,7 +74,7 @@ top-synth: $(TOP_DIR)/1_synth.odb
 # Every stage times the partitions by their views, so their content is part of each stamp.
 define top_stage
 $(TOP_DIR)/hash/$(1): $(TOP_DIR)/$(2) FORCE
-	$$(call stamp,$$< flow/top/$(1).tcl $(TOP_COMMON) $(TOP_VIEWS))
+	$$(call stamp,$$< flow/top/$(1).tcl $(TOP_COMMON) $(TOP_VIEWS) $(4))
 
 $(TOP_DIR)/$(3): $(TOP_DIR)/hash/$(1)
 	$$(call run_top,flow/top/$(1).tcl,$(basename $(3)))
@@ -95,7 +95,7 @@ top-place: $(TOP_DIR)/3_place.odb
 # CLOCK TREE, ROUTING AND FILL
 $(eval $(call top_stage,cts,3_place.odb,4_1_cts.odb))
 $(eval $(call top_stage,repair,4_1_cts.odb,4_cts.odb))
-$(eval $(call top_stage,grt,4_cts.odb,5_1_grt.odb))
+$(eval $(call top_stage,grt,4_cts.odb,5_1_grt.odb,flow/top/partitions.tcl))
 $(eval $(call top_stage,route,5_1_grt.odb,5_route.odb))
 
 # The ECO round reads the routed database's parasitics from a session of their own.
@@ -106,7 +106,7 @@ $(TOP_DIR)/5_route.spef: $(TOP_DIR)/hash/extract
 	$(call run_top,flow/top/extract.tcl,5_2_extract)
 
 $(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.spef FORCE
-	$(call stamp,$< $(TOP_DIR)/5_route.odb flow/top/eco.tcl flow/common/eco.tcl flow/common/summary.tcl $(TOP_COMMON) $(TOP_VIEWS))
+	$(call stamp,$< $(TOP_DIR)/5_route.odb flow/top/eco.tcl flow/top/partitions.tcl flow/common/eco.tcl flow/common/summary.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/hash/eco
 	$(call run_top,flow/top/eco.tcl,5_3_eco)
@@ -186,3 +186,8 @@ top-early: $(TOP_DIR)/1_synth.v
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# BUMP SOURCES
+# Prints the [power] sources for signoff/bfe_top.toml from the straps of the floorplan.
+top-bump-sources: $(TOP_DIR)/2_floorplan.odb
+	@BUMP_DB=$< $(OPENROAD) -no_splash scripts/bump_sources.tcl | grep -v '^\['

@@ -65,7 +65,7 @@ Revision B is not started.
 | Partition IR drop, power | at most 1% | 0.66% at 49.3 mW | part-06 |
 | Top outline | 3:1, channels at most 12 um | 896.2 x 298.9 um (2.998), 11.6 um | `make check-targets-top` |
 | SLVT share per level | at most 28% | 0.9% / 2.4% | `make check-targets-*` |
-| Port register skew at the top | within 30 ps of the mean | 45.9 ps spread at SS, none beyond 30 ps of the mean | top-13 |
+| Port register skew at the top | within 47.05 ps (5% of the period) of the mean arrival of all registers, as sign-off measures it | 56.3 ps at SS, 162 of 1,688 beyond | top-13, `make check-targets-top` |
 | Top setup / hold, routed (partition views) | 0 ps or better | -60.0 ps / -27.5 ps | top-13 |
 | Flat timing, whole block | 0 ps or better | setup -207.3 ps (SS), hold -32.6 ps | top-13, `make flat-timing` |
 | Top routing | no overflow, no marker | 0 overflow, 0 markers, 998 mm of wire | top-13 |
@@ -74,9 +74,7 @@ Revision B is not started.
 | Revision B (ECT fast failover) | both revisions signed off | not started | open |
 
 Every open item stands in signoff/pending with its figure. Known weaknesses:
-our own port skew item measures the port registers against their own mean,
-where sign-off takes the mean of all registers, so it passed where sign-off
-does not. The partition's hold margin (+3.7 ps) is below the 4 to 6 ps that
+the partition's hold margin (+3.7 ps) is below the 4 to 6 ps that
 flat timing can take inside a block. Every figure through the SRAMs rests on
 their typical-only timing views and is an estimate.
 
