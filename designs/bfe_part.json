@@ -64,7 +64,8 @@
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=failover"
     ],
     "timescale": "1ns/1ps"
   },

@@ -128,6 +128,12 @@ module bfe_tb;
   logic [23:0] watched_isid [$];         // lookups that must hit in I-SID and DA
   bit          watched_group = 0;
 
+  // FAILOVER REACH
+  int fallback_by_set [4];               // fallback results by set used
+  int fallback_passed = 0;
+  int fallback_dropped = 0;
+  int down_kept = 0;                     // failover slot, next hop down, no fallback
+
   // CONFIGURATION QUEUE
   logic [143:0] config_queue[$];
   int           config_queue_id[$];
@@ -205,6 +211,7 @@ module bfe_tb;
     longint sampled;
     string key;
     sampled = item.sent.sample_edge;
+    check_fallback(pipe, item);
     low = pipe_prefix[pipe];
     foreach (floors[i]) if (floors[i].after < sampled && floors[i].prefix > low) low = floors[i].prefix;
     if (drain_bound) begin
@@ -240,6 +247,27 @@ module bfe_tb;
           && !(item.result[RES_ISID_HIT] && item.result[RES_DA_HIT]))
         fail($sformatf("pipe %0d lookup of I-SID %06h missed during the move: %016h",
                        pipe, watched_isid[i], item.result));
+  endfunction
+
+  // Fallback rule on the result bits alone, so that it holds even where the model is wrong
+  function automatic void check_fallback(int pipe, observed_t item);
+    logic [63:0] result;
+    bit unicast_hit;
+    result = item.result;
+    unicast_hit = result[RES_ISID_HIT] && result[RES_DA_HIT] && !result[RES_MULTICAST];
+    if (result[RES_FALLBACK] && !model.revision_b)
+      fail($sformatf("pipe %0d lookup %036h: fallback set in the base revision, result %016h",
+                     pipe, item.sent.data, result));
+    if (result[RES_FALLBACK] && !(unicast_hit && result[RES_ECT_VALID] && result[RES_FAILOVER] && !result[RES_DOWN]))
+      fail($sformatf("pipe %0d lookup %036h: fallback outside its rule, result %016h",
+                     pipe, item.sent.data, result));
+    if (result[RES_FALLBACK]) begin
+      fallback_by_set[result[55:54]]++;
+      if (result[RES_RPFC] && result[RES_DROP]) fallback_dropped++;
+      if (result[RES_RPFC] && !result[RES_DROP]) fallback_passed++;
+    end else if (unicast_hit && result[RES_ECT_VALID] && result[RES_FAILOVER] && result[RES_DOWN]) begin
+      down_kept++;
+    end
   endfunction
 
   function automatic void run_deferred(bit all);
@@ -841,6 +869,9 @@ module bfe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "lookup";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if ($test$plusargs("revision_b")) model.revision_b = 1;
+`ifdef REVISION_B
+    model.revision_b = 1;
+`endif
     if ($test$plusargs("trace")) trace = 1;
     for (int p = 0; p < PIPES; p++) begin
       desc_valid[p] = 1'b0;
@@ -891,6 +922,7 @@ module bfe_tb;
       "reset":    test_reset();
       "random":   test_random();
       "ecc":      test_ecc();
+      "failover": test_failover();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -898,6 +930,9 @@ module bfe_tb;
     run_deferred(1);
     if (lookups_checked == 0) fail("no lookup result was checked");
     $display("lookups checked %0d, writes %0d, refusals %0d", lookups_checked, model.write_count(), refusals);
+    $display("revision %s: fallback results %0d by set used %0d %0d %0d %0d, RPFC pass %0d drop %0d, down kept %0d",
+             model.revision_b ? "B" : "base", fallback_by_set.sum(), fallback_by_set[0], fallback_by_set[1],
+             fallback_by_set[2], fallback_by_set[3], fallback_passed, fallback_dropped, down_kept);
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);

@@ -31,6 +31,15 @@
     return {KIND_LOOKUP, 12'b0, ecc_error, ecc_fixed, multi_hit, 47'b0};
   endfunction
 
+  function automatic logic [63:0] fell_back(logic [63:0] result);
+    result[RES_FALLBACK] = 1'b1;
+    return result;
+  endfunction
+
+  task automatic hand_expect_both(logic [143:0] descriptor, logic [63:0] base, logic [63:0] revision_b);
+    hand_expect(descriptor, '1, model.revision_b ? revision_b : base);
+  endtask
+
   // Entry placement in the lowest free way of its row
   function automatic logic [143:0] place_isid(logic [23:0] isid, logic [11:0] bvid, logic [15:0] tree,
                                               bit valid = 1'b1);
@@ -68,9 +77,7 @@
     logic [119:0] row;
     logic [23:0]  s_a, s_b, s_c, s_d, s_e, s_m, s_n, s_v;
     logic [19:0]  nickname_two;
-    bit           hand;
 
-    hand = !model.revision_b;
     s_a = 24'h012345;
     s_b = 24'h0ABCDE;
     s_c = 24'h100200;
@@ -120,66 +127,73 @@
     write_stream(packets);
     packets.delete();
 
-    // Hand-computed results of the base revision
+    // Hand-computed results. B-VID 10 allows failover and MAC_A has set 1 down, so revision B
+    // uses set 0, where the hop of PEER (21) no longer matches port 7.
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'd7, s_a, MAC_A, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 1, 2'd1, 1, 1, 1, 0, 0, 0, B10, 16'hA001, 16'h0012));
+    hand_expect_both(descriptor, hit_result(1, 1, 0, 0, 1, 2'd1, 1, 1, 1, 0, 0, 0, B10, 16'hA001, 16'h0012),
+                     fell_back(hit_result(1, 1, 1, 0, 1, 2'd0, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h0011)));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'd8, s_a, MAC_A, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 1, 0, 1, 2'd1, 1, 1, 1, 0, 0, 0, B10, 16'hA001, 16'h0012));
+    hand_expect_both(descriptor, hit_result(1, 1, 1, 0, 1, 2'd1, 1, 1, 1, 0, 0, 0, B10, 16'hA001, 16'h0012),
+                     fell_back(hit_result(1, 1, 1, 0, 1, 2'd0, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h0011)));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'd7, s_a, MAC_A, UNKNOWN);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 0, 1, 0, 1, 2'd1, 1, 1, 1, 0, 0, 0, B10, 16'hA001, 16'h0012));
+    hand_expect_both(descriptor, hit_result(1, 0, 1, 0, 1, 2'd1, 1, 1, 1, 0, 0, 0, B10, 16'hA001, 16'h0012),
+                     fell_back(hit_result(1, 0, 1, 0, 1, 2'd0, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h0011)));
     for (int port = 3; port <= 4; port++) begin
       descriptor = lookup_descriptor(1'b0, 1'b0, 8'(port), s_a, MAC_A, OWN);
       lookups.push_back(descriptor);
-      if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 1, 0, 0, 0, B10, 16'hA001, 16'h0012));
+      hand_expect_both(descriptor, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 1, 0, 0, 0, B10, 16'hA001, 16'h0012),
+                       fell_back(hit_result(1, 1, 0, 0, 0, 2'd0, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h0011)));
     end
     descriptor = lookup_descriptor(1'b0, 1'b0, 8'd200, s_a, MAC_A, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 1, 0, 0, 0, B10, 16'hA001, 16'h0012));
+    hand_expect_both(descriptor, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 1, 0, 0, 0, B10, 16'hA001, 16'h0012),
+                     fell_back(hit_result(1, 1, 0, 0, 0, 2'd0, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h0011)));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'd7, s_a, MAC_B, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 0, 1, 1, 2'd1, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h5A5A));
+    hand_expect(descriptor, '1, hit_result(1, 1, 0, 1, 1, 2'd1, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h5A5A));
     descriptor = lookup_descriptor(1'b1, 1'b1, 8'd7, s_a, UNKNOWN, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 0, 1, 1, 2'd1, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h0777));
+    hand_expect(descriptor, '1, hit_result(1, 1, 0, 1, 1, 2'd1, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h0777));
     descriptor = lookup_descriptor(1'b0, 1'b0, 8'd7, s_a, UNKNOWN, OWN);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(0, 1, 0, 0, 0, 2'd1, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h0000));
+    hand_expect(descriptor, '1, hit_result(0, 1, 0, 0, 0, 2'd1, 1, 1, 0, 0, 0, 0, B10, 16'hA001, 16'h0000));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'd7, 24'hFEDCBA, MAC_A, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, miss_result(0, 0, 0));
+    hand_expect(descriptor, '1, miss_result(0, 0, 0));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'h43, s_b, MAC_A, MAC_A);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd2, 1, 0, 1, 0, 0, 0, B20, 16'hB002, 16'h0043));
+    hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd2, 1, 0, 1, 0, 0, 0, B20, 16'hB002, 16'h0043));
     descriptor = lookup_descriptor(1'b0, 1'b0, 8'h00, s_b, MAC_C, UNKNOWN);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd2, 1, 0, 0, 0, 0, 1, B20, 16'hB002, 16'h0053));
+    hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd2, 1, 0, 0, 0, 0, 1, B20, 16'hB002, 16'h0053));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'h99, s_c, MAC_A, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 1, 0, 1, 2'd3, 1, 0, 0, 0, 0, 0, B123, 16'hC003, 16'h0074));
+    hand_expect(descriptor, '1, hit_result(1, 1, 1, 0, 1, 2'd3, 1, 0, 0, 0, 0, 0, B123, 16'hC003, 16'h0074));
     descriptor = lookup_descriptor(1'b0, 1'b0, 8'h99, s_c, MAC_D, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(0, 1, 0, 0, 0, 2'd3, 1, 0, 0, 0, 0, 0, B123, 16'hC003, 16'h0000));
+    hand_expect(descriptor, '1, hit_result(0, 1, 0, 0, 0, 2'd3, 1, 0, 0, 0, 0, 0, B123, 16'hC003, 16'h0000));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'h81, s_d, MAC_A, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd0, 0, 0, 0, 0, 0, 0, B30, 16'hD004, 16'h0081));
+    hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd0, 0, 0, 0, 0, 0, 0, B30, 16'hD004, 16'h0081));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'h00, s_e, MAC_A, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd0, 0, 0, 0, 0, 0, 0, B2F0, 16'hE005, 16'h0091));
+    hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd0, 0, 0, 0, 0, 0, 0, B2F0, 16'hE005, 16'h0091));
     descriptor = lookup_descriptor(1'b0, 1'b0, 8'h00, s_m, MAC_A, OWN);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 1, 0, 0, 1, B10, 16'h1111, 16'h0012));
+    hand_expect_both(descriptor, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 1, 0, 0, 1, B10, 16'h1111, 16'h0012),
+                     fell_back(hit_result(1, 1, 0, 0, 0, 2'd0, 1, 1, 0, 0, 0, 1, B10, 16'h1111, 16'h0011)));
     descriptor = lookup_descriptor(1'b0, 1'b0, 8'h00, s_n, MAC_A, OWN);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd2, 1, 0, 1, 0, 0, 0, B20, 16'h0EEE, 16'h0043));
+    hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd2, 1, 0, 1, 0, 0, 0, B20, 16'h0EEE, 16'h0043));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'h00, s_v, MAC_A, OWN);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, miss_result(0, 0, 0));
+    hand_expect(descriptor, '1, miss_result(0, 0, 0));
     descriptor = lookup_descriptor(1'b1, 1'b1, 8'h00, s_b, MAC_A, PEER);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(0, 0, 0, 0, 0, 2'd2, 1, 0, 0, 0, 0, 0, B20, 16'hB002, 16'h0000));
+    hand_expect(descriptor, '1, hit_result(0, 0, 0, 0, 0, 2'd2, 1, 0, 0, 0, 0, 0, B20, 16'hB002, 16'h0000));
     lookup_all_pipes(lookups);
     lookup_all_pipes(lookups);
     settle();
@@ -222,30 +236,31 @@
     for (int i = 1; i <= 6; i++) begin
       descriptor = lookup_descriptor(1'b0, 1'b0, 8'd3, 24'h0000F0 + 24'(i), MAC_A, OWN);
       lookups.push_back(descriptor);
-      if (!hand) continue;
       if (i == 4) hand_expect(descriptor, '1, miss_result(1, 0, 0));
-      else hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 1, 0, i != 5, 0, B10,
-                                                    16'hF000 + 16'(i), 16'h0012));
+      else hand_expect_both(descriptor, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 1, 0, i != 5, 0, B10,
+                                                   16'hF000 + 16'(i), 16'h0012),
+                            fell_back(hit_result(1, 1, 0, 0, 0, 2'd0, 1, 1, 0, 0, i != 5, 0, B10,
+                                                 16'hF000 + 16'(i), 16'h0011)));
     end
     descriptor = lookup_descriptor(1'b0, 1'b0, 8'd3, s_a, MAC_E, OWN);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 0, 0, 1, 0, B10, 16'hA001, 16'h00E2));
+    hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 0, 0, 1, 0, B10, 16'hA001, 16'h00E2));
     descriptor = lookup_descriptor(1'b0, 1'b0, 8'd3, s_a, MAC_F, OWN);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(0, 1, 0, 0, 0, 2'd1, 1, 1, 0, 1, 0, 0, B10, 16'hA001, 16'h0000));
+    hand_expect(descriptor, '1, hit_result(0, 1, 0, 0, 0, 2'd1, 1, 1, 0, 1, 0, 0, B10, 16'hA001, 16'h0000));
     descriptor = lookup_descriptor(1'b0, 1'b0, 8'd3, s_a, MAC_G, OWN);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 0, 0, 1, 0, B10, 16'hA001, 16'h0002));
+    hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 0, 0, 1, 0, B10, 16'hA001, 16'h0002));
     descriptor = lookup_descriptor(1'b0, 1'b0, 8'd3, s_a, OWN, MAC_H);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 0, 0, 1, 0, B10, 16'hA001, 16'h0032));
+    hand_expect(descriptor, '1, hit_result(1, 1, 0, 0, 0, 2'd1, 1, 1, 0, 0, 1, 0, B10, 16'hA001, 16'h0032));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'd3, 24'h0000F7, MAC_A, OWN);
     lookups.push_back(descriptor);
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd2, 1, 0, 0, 0, 1, 0, B400, 16'hF007, 16'h00B3));
+    hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd2, 1, 0, 0, 0, 1, 0, B400, 16'hF007, 16'h00B3));
     descriptor = lookup_descriptor(1'b1, 1'b0, 8'd3, 24'h0000F8, MAC_A, OWN);
     lookups.push_back(descriptor);
     // The DA row (21) also holds the MAC_H word with its parity error, hence ecc_fixed.
-    if (hand) hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd0, 0, 0, 0, 1, 1, 0, B415, 16'hF008, 16'h00C1));
+    hand_expect(descriptor, '1, hit_result(1, 0, 0, 0, 0, 2'd0, 0, 0, 0, 1, 1, 0, B415, 16'hF008, 16'h00C1));
     lookup_all_pipes(lookups);
     settle();
 
@@ -1127,4 +1142,255 @@
         void'(push_config(read_packet(TABLE_ISID, 3'(way), 8'(row), 2'd1)));
       end
     config_idle();
+  endtask
+
+  // REVISION B FAILOVER
+  localparam logic [47:0] FAILOVER_UNKNOWN = 48'h00_1B_21_0E_EE_EE;
+
+  logic [11:0] failover_bvid [8];
+  logic [6:0]  failover_slot [8];
+
+  // Set used by a unicast DA hit on a slot that allows failover
+  function automatic logic [1:0] failover_set(logic [1:0] slot_set, logic [3:0] downs);
+    if (!model.revision_b || !downs[slot_set]) return slot_set;
+    casez (downs)
+      4'b???0: return 2'd0;
+      4'b??01: return 2'd1;
+      4'b?011: return 2'd2;
+      4'b0111: return 2'd3;
+      default: return slot_set;
+    endcase
+  endfunction
+
+  function automatic logic [23:0] failover_isid(int index);
+    return 24'hFA0000 + 24'(index);
+  endfunction
+
+  function automatic logic [47:0] failover_peer(int index);
+    return {40'h00_1B_21_00_FE, 4'(index), 4'h0};
+  endfunction
+
+  function automatic logic [47:0] failover_mac(int index, logic [3:0] downs);
+    return {40'h00_1B_21_0F_00, 4'(index), downs};
+  endfunction
+
+  function automatic logic [47:0] failover_group(int index);
+    return {40'h01_1B_21_0F_01, 4'(index), 4'h0};
+  endfunction
+
+  // DA entry of the given down bits, SA entry with hops A0 to A3. Index 7 is the uncorrectable row.
+  function automatic logic [63:0] failover_expected(int index, logic [3:0] downs, bit backbone, logic [7:0] port,
+                                                    bit sa_hit);
+    logic [6:0]  slot;
+    logic [1:0]  set, used;
+    logic [63:0] result;
+    bit          valid, broken, rpfc, drop;
+    slot = failover_slot[index];
+    broken = index == 7;
+    valid = slot[0] && !broken;
+    set = valid ? slot[2:1] : 2'd0;
+    used = valid && slot[4] ? failover_set(set, downs) : set;
+    rpfc = backbone && valid && slot[3];
+    drop = rpfc && !(sa_hit && port == 8'hA0 + 8'(used));
+    result = hit_result(1, sa_hit, drop, 0, rpfc, used, valid, valid && slot[4], downs[used], broken, 0, 0,
+                        failover_bvid[index], 16'hFA00 + 16'(index), {8'h00, 4'(used) + 4'h1, downs});
+    return used == set ? result : fell_back(result);
+  endfunction
+
+  function automatic logic [3:0] random_downs();
+    return $urandom_range(3) == 0 ? 4'b1111 : 4'($urandom);
+  endfunction
+
+  task automatic test_failover();
+    logic [143:0] packets[$];
+    logic [143:0] lookups[$];
+    logic [143:0] descriptor;
+    logic [119:0] row;
+    logic [3:0]   patterns [8][$];
+    logic [143:0] da_entries[$];
+    logic [11:0]  da_bvids[$];
+    logic [47:0]  da_macs[$];
+    int           fallbacks_before;
+    int           kept_before;
+
+    // ECT slots: failover on each set, failover clear, invalid, no RPFC, and a slot in an uncorrectable row
+    for (int k = 0; k < 4; k++) begin
+      failover_bvid[k] = 12'h0C0 + 12'(k);
+      failover_slot[k] = ect_slot(1'b1, 2'(k), 1'b1, 1'b1);
+    end
+    failover_bvid[4] = 12'h0C4;
+    failover_slot[4] = ect_slot(1'b1, 2'd1, 1'b1, 1'b0);
+    failover_bvid[5] = 12'h0C5;
+    failover_slot[5] = ect_slot(1'b0, 2'd2, 1'b1, 1'b1);
+    failover_bvid[6] = 12'h0C6;
+    failover_slot[6] = ect_slot(1'b1, 2'd2, 1'b0, 1'b1);
+    failover_bvid[7] = 12'h0D1;
+    failover_slot[7] = ect_slot(1'b1, 2'd1, 1'b1, 1'b1);
+    row = '0;
+    for (int index = 0; index < 7; index++) row = ect_with_slot(row, failover_bvid[index][3:0], failover_slot[index]);
+    packets.push_back(write_packet(TABLE_ECT, 3'd0, 8'h0C, row));
+    packets.push_back(injection_packet(10, 20));
+    packets.push_back(write_packet(TABLE_ECT, 3'd0, 8'h0D, ect_with_slot('0, failover_bvid[7][3:0], failover_slot[7])));
+
+    // All sixteen down patterns behind each failover set, a few behind the other slots
+    for (int k = 0; k < 4; k++)
+      for (int d = 0; d < 16; d++) patterns[k].push_back(4'(d));
+    patterns[4] = '{4'b0010, 4'b0011, 4'b1110, 4'b1111};
+    patterns[5] = '{4'b0001, 4'b0100, 4'b0101, 4'b1111};
+    patterns[6] = '{4'b0100, 4'b0111, 4'b1101, 4'b1111};
+    patterns[7] = '{4'b0010, 4'b0001};
+
+    // The SA entries have every down bit set, which RPFC must ignore.
+    for (int index = 0; index < 8; index++) begin
+      logic [11:0] bvid;
+      bvid = failover_bvid[index];
+      packets.push_back(place_isid(failover_isid(index), bvid, 16'hFA00 + 16'(index)));
+      packets.push_back(place_bmac(bvid, failover_peer(index),
+                                   bmac_unicast(1'b1, bvid, failover_peer(index), 32'hA3A2A1A0, 4'b1111)));
+      foreach (patterns[index][i]) begin
+        logic [3:0] d;
+        d = patterns[index][i];
+        packets.push_back(place_bmac(bvid, failover_mac(index, d),
+                                     bmac_unicast(1'b1, bvid, failover_mac(index, d),
+                                                  {4'h4, d, 4'h3, d, 4'h2, d, 4'h1, d}, d)));
+      end
+    end
+
+    // A multicast entry has the down bit of its slot's set in the overlaid fields, and must not fall back.
+    for (int k = 0; k < 4; k++) begin
+      logic [119:0] entry;
+      entry = bmac_multicast(1'b1, failover_bvid[k], failover_group(k), 16'h00C0 + 16'(k));
+      entry[9*k + 8] = 1'b1;
+      packets.push_back(place_bmac(failover_bvid[k], failover_group(k), entry));
+    end
+    write_stream(packets);
+
+    // Unicast hits, without and with RPFC from each hop of the SA entry
+    foreach (patterns[index]) begin
+      foreach (patterns[index][i]) begin
+        logic [3:0] d;
+        d = patterns[index][i];
+        descriptor = lookup_descriptor(1'b0, 1'b0, 8'h00, failover_isid(index), failover_mac(index, d), failover_peer(index));
+        lookups.push_back(descriptor);
+        hand_expect(descriptor, '1, failover_expected(index, d, 1'b0, 8'h00, 1'b1));
+        for (int j = 0; j < 4; j++) begin
+          descriptor = lookup_descriptor(1'b1, 1'b0, 8'hA0 + 8'(j), failover_isid(index), failover_mac(index, d),
+                                         failover_peer(index));
+          lookups.push_back(descriptor);
+          hand_expect(descriptor, '1, failover_expected(index, d, 1'b1, 8'hA0 + 8'(j), 1'b1));
+        end
+      end
+    end
+
+    // SA miss after a fallback
+    for (int j = 0; j < 2; j++) begin
+      descriptor = lookup_descriptor(1'b1, 1'b0, 8'hA0 + 8'(j), failover_isid(1), failover_mac(1, 4'b0010), FAILOVER_UNKNOWN);
+      lookups.push_back(descriptor);
+      hand_expect(descriptor, '1, failover_expected(1, 4'b0010, 1'b1, 8'hA0 + 8'(j), 1'b0));
+    end
+
+    // Multicast and DA miss keep the slot's set, for RPFC too
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] pass_port;
+      logic [7:0] drop_port;
+      logic [15:0] group;
+      pass_port = 8'hA0 + 8'(k);
+      drop_port = 8'hA0 + 8'((k + 1) % 4);
+      group = (16'h00C0 + 16'(k)) | (k == 0 ? 16'h0100 : 16'h0000);
+      for (int j = 0; j < 2; j++) begin
+        logic [7:0] port;
+        port = j == 0 ? pass_port : drop_port;
+        descriptor = lookup_descriptor(1'b1, 1'b0, port, failover_isid(k), failover_group(k), failover_peer(k));
+        lookups.push_back(descriptor);
+        hand_expect(descriptor, '1, hit_result(1, 1, j == 1, 1, 1, 2'(k), 1, 1, 0, 0, 0, 0, failover_bvid[k],
+                                               16'hFA00 + 16'(k), group));
+        descriptor = lookup_descriptor(1'b1, 1'b0, port, failover_isid(k), FAILOVER_UNKNOWN, failover_peer(k));
+        lookups.push_back(descriptor);
+        hand_expect(descriptor, '1, hit_result(0, 1, j == 1, 0, 1, 2'(k), 1, 1, 0, 0, 0, 0, failover_bvid[k],
+                                               16'hFA00 + 16'(k), 16'h0000));
+      end
+    end
+    lookup_all_pipes(lookups);
+    settle();
+    if (model.revision_b)
+      for (int s = 0; s < 4; s++)
+        if (fallback_by_set[s] == 0) fail($sformatf("no lookup fell back to set %0d", s));
+    if (down_kept == 0) fail("no lookup kept a down next hop on a failover slot");
+    if (model.revision_b && (fallback_passed == 0 || fallback_dropped == 0))
+      fail($sformatf("RPFC after a fallback passed %0d and dropped %0d times", fallback_passed, fallback_dropped));
+
+    // Link events under traffic: DA entries change their down bits, slots their failover and set.
+    // SA hops differ in their low two bits, so RPFC passes from one port per set.
+    allow_refusal = 1;
+    packets.delete();
+    pool.delete();
+    for (int i = 0; i < 24; i++) begin
+      logic [23:0] isid;
+      logic [11:0] bvid;
+      logic [47:0] mac;
+      logic [47:0] peer;
+      logic [7:0]  base;
+      logic [31:0] hops;
+      isid = {8'hFB, 8'(i), 8'($urandom)};
+      bvid = failover_bvid[$urandom_range(7)];
+      mac = random_mac();
+      peer = random_mac();
+      base = 8'($urandom) & 8'hFC;
+      hops = {base | 8'd3, base | 8'd2, base | 8'd1, base};
+      packets.push_back(place_isid(isid, bvid, 16'($urandom)));
+      packets.push_back(place_bmac(bvid, peer, bmac_unicast(1'b1, bvid, peer, hops, 4'($urandom))));
+      da_entries.push_back(place_bmac(bvid, mac, bmac_unicast(1'b1, bvid, mac, random_hops(), random_downs())));
+      packets.push_back(da_entries[$]);
+      da_bvids.push_back(bvid);
+      da_macs.push_back(mac);
+      pool.push_back(lookup_descriptor(1'b0, 1'b0, 8'($urandom), isid, mac, peer));
+      for (int j = 0; j < 4; j++) pool.push_back(lookup_descriptor(1'b1, 1'b0, hops[8*j +: 8], isid, mac, peer));
+      pool.push_back(lookup_descriptor(1'b1, 1'b0, hops[7:0], isid, FAILOVER_UNKNOWN, peer));
+    end
+    write_stream(packets);
+    settle();
+    fallbacks_before = fallback_by_set.sum();
+    kept_before = down_kept;
+
+    for (int round = 0; round < 16; round++) begin
+      for (int p = 0; p < PIPES; p++) begin
+        case ($urandom_range(9))
+          0:       pipe_mode[p] = MODE_IDLE;
+          1:       pipe_mode[p] = MODE_GAPFREE;
+          2, 3:    pipe_mode[p] = MODE_PATTERN;
+          default: pipe_mode[p] = MODE_RANDOM;
+        endcase
+        pattern_phase[p] = $urandom_range(24);
+        random_percent[p] = $urandom_range(10, 95);
+      end
+      packets.delete();
+      repeat ($urandom_range(4, 10)) begin
+        int i;
+        int choice;
+        logic [119:0] entry;
+        i = $urandom_range(da_entries.size() - 1);
+        choice = $urandom_range(9);
+        if (choice < 7) begin
+          entry = bmac_unicast(1'b1, da_bvids[i], da_macs[i], random_hops(), random_downs());
+        end else if (choice < 8) begin
+          entry = bmac_multicast(1'b1, da_bvids[i], da_macs[i], 16'($urandom));
+          entry[35:16] = 20'($urandom);
+        end
+        if (choice < 8) begin
+          packets.push_back(write_packet(TABLE_BMAC, da_entries[i][136:134], da_entries[i][133:126], entry));
+        end else begin
+          logic [11:0] bvid;
+          bvid = failover_bvid[$urandom_range(6)];
+          packets.push_back(write_packet(TABLE_ECT, 3'd0, bvid[11:4],
+                                         ect_with_slot(model.data_now(TABLE_ECT, 0, bvid[11:4]), bvid[3:0],
+                                                       ect_slot($urandom_range(7) > 0, 2'($urandom), 1'($urandom),
+                                                                $urandom_range(3) > 0))));
+        end
+      end
+      write_stream(packets);
+      tick($urandom_range(40, 160));
+    end
+    settle();
+    if (model.revision_b && fallback_by_set.sum() == fallbacks_before) fail("no lookup fell back under traffic");
+    if (down_kept == kept_before) fail("no lookup kept a down next hop under traffic");
   endtask
