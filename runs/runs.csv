@@ -29,3 +29,7 @@ top-11-route,2026-12-25,detailed route (ECO round stopped: DRT-1231),-33.1,-108.
 top-12-grt,2026-12-25,global route (routed again after repair),-182.7,-2248.3,1.3,0,-,267860,28861
 top-13-grt,2026-12-25,global route with repair,-42.7,-273.6,9.4,0,-,267860,29211
 top-13-route,2026-12-25,sign-off (routed; ECO round stopped: DRT-1231),-60.0,-178.3,-27.5,0,0,267860,29211
+top-14-grt,2026-12-25,global route with repair,-1.7,-,8.5,0,-,267860,-
+top-14-route,2026-12-25,ECO round one and final (second round and sign-off lost with the machine),-7.4,-,-12.1,0,0,267860,-
+part-07-eco-all-nets,2026-12-25,ECO round with every net routed again (not used),-3.6,-6.2,0.5,0,0,3178,22662
+part-08,2026-12-25,sign-off (rebuilt from a clean checkout),19.6,0.0,3.7,0,0,3178,22662

@@ -1,12 +1,14 @@
 # Cells are locked while the repairs run, so that only new and resized cells move in legalisation. The nets
 # of every cell that changed lose their wires and are routed again. With nothing to repair, the routed
 # database goes on as it is.
-proc eco_start {} {
+# The parasitics are those extracted from the database that the round opens; the summary before the round is
+# written under the given name.
+proc eco_start {{spef 5_route.spef} {summary route}} {
     global before
     foreach corner {slow fast} {
-        read_spef -corner $corner $::build_dir/5_route.spef
+        read_spef -corner $corner $::build_dir/$spef
     }
-    write_summary route
+    write_summary $summary
 
     set before {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -15,7 +17,8 @@ proc eco_start {} {
     global_route -start_incremental
 }
 
-proc eco_finish {} {
+# The reroute covers the nets of the changed cells (changed) or every signal and clock net (all).
+proc eco_finish {{reroute changed}} {
     global before
     set block [ord::get_db_block]
     set changed {}
@@ -44,12 +47,22 @@ proc eco_finish {} {
     }
     check_placement -verbose
 
-    # Every signal and clock net loses its wires and is routed again from the guides. Routing only the nets
-    # of the changed cells and their neighbours stopped the router with DRT-1231 on the pin of an untouched
-    # register that a new cell had covered (runs top-11 and top-13).
+    # At the top, every signal and clock net loses its wires and is routed again from the guides. Routing only
+    # the nets of the changed cells and their neighbours stopped the router with DRT-1231 on the pin of an
+    # untouched register that a new cell had covered (runs top-11 and top-13). The partition keeps the wires
+    # of unchanged nets, since routing all of them again cost it 23 ps of setup (run part-07).
     set nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+    if {$reroute eq "all"} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+        }
+    } else {
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+            }
+        }
     }
     dict for {name net} $nets {
         set wire [$net getWire]

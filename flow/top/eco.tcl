@@ -3,10 +3,19 @@ source flow/common/summary.tcl
 source flow/top/partitions.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
-open_top_stage 5_route.odb
+
+# Two rounds: the first opens the routed database, the second the first round's, each with the parasitics
+# extracted from it. The second catches what the first round's own buffers and rerouting moved (run top-14:
+# setup -7.4 ps and hold -12.1 ps after round one).
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2} {
+    lassign {5_3_eco 5_4_eco eco1} stage_in stage_out summary_name
+} else {
+    lassign {5_route 5_3_eco route} stage_in stage_out summary_name
+}
+open_top_stage $stage_in.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-eco_start
+eco_start $stage_in.spef $summary_name
 
 # PORT REGISTERS
 # Sign-off holds the registers on port paths within 47 ps of the mean clock arrival of all registers at every
@@ -67,6 +76,6 @@ repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 move_off_partitions
-eco_finish
+eco_finish all
 
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$stage_out.odb

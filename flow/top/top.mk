@@ -15,7 +15,7 @@ TOP_VIEWS := $(PART_VIEWS)/bfe_part.lef $(PART_VIEWS)/bfe_part_slow.lib $(PART_V
 define run_top
 	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
 	@echo "openroad $(1)"
-	@BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(PART_VIEWS) $(OPENROAD) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 \
+	@$(3) BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(PART_VIEWS) $(OPENROAD) $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 \
 		|| { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 endef
 
@@ -111,14 +111,27 @@ $(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.spef FORCE
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/hash/eco
 	$(call run_top,flow/top/eco.tcl,5_3_eco)
 
-$(eval $(call top_stage,final,5_3_eco.odb,6_final.odb))
+# The second round reads the first round's database and its own parasitics.
+$(TOP_DIR)/hash/extract2: $(TOP_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$< flow/top/extract.tcl $(TOP_COMMON))
+
+$(TOP_DIR)/5_3_eco.spef: $(TOP_DIR)/hash/extract2
+	$(call run_top,flow/top/extract.tcl,5_4_extract,ECO_ROUND=2)
+
+$(TOP_DIR)/hash/eco2: $(TOP_DIR)/5_3_eco.spef FORCE
+	$(call stamp,$< $(TOP_DIR)/5_3_eco.odb flow/top/eco.tcl flow/top/partitions.tcl flow/common/eco.tcl flow/common/summary.tcl $(TOP_COMMON) $(TOP_VIEWS))
+
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/hash/eco2
+	$(call run_top,flow/top/eco.tcl,5_4_eco,ECO_ROUND=2)
+
+$(eval $(call top_stage,final,5_4_eco.odb,6_final.odb))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
-top-eco: $(TOP_DIR)/5_3_eco.odb
+top-eco: $(TOP_DIR)/5_4_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 
 # GDS
