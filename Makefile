@@ -287,3 +287,4 @@ include flow/top/top.mk
 include tests/fourstate/fourstate.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include eco/revb/revb.mk

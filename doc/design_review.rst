@@ -93,7 +93,8 @@ those of the flow and of sign-off.
      - medium
      - Added plus moved cells at 200 or fewer, about 150 free sites kept
        beside the set select, unchanged cells locked during the ECO.
-     - revision B sign-off (``frozen``), not run yet
+     - revision B sign-off (``frozen``), run part-08-revb-2 (109 cells
+       added or moved)
    * - R12
      - A 64-bit result could not carry a whole B-MAC entry or ECT row.
      - medium
@@ -141,5 +142,6 @@ those of the flow and of sign-off.
      - medium
      - The interface keeps the ECT set for forwarding and RPFC, with the
        fallback flag clear.
-     - revision B runs, not built yet. The base runs check that fallback
+     - ``failover`` with ``+revision_b`` (all 16 down patterns in every
+       B-MAC way), run part-08-revb-2. The base runs check that fallback
        stays 0

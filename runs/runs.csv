@@ -33,3 +33,5 @@ top-14-grt,2026-12-25,global route with repair,-1.7,-,8.5,0,-,267860,-
 top-14-route,2026-12-25,ECO round one and final (second round and sign-off lost with the machine),-7.4,-,-12.1,0,0,267860,-
 part-07-eco-all-nets,2026-12-25,ECO round with every net routed again (not used),-3.6,-6.2,0.5,0,0,3178,22662
 part-08,2026-12-25,sign-off (rebuilt from a clean checkout),19.6,0.0,3.7,0,0,3178,22662
+part-08-revb-1,2026-12-25,sign-off of the revision B ECO (slew fails on one net),7.4,0.0,3.8,0,0,3186,22755
+part-08-revb-2,2026-12-25,sign-off of the revision B ECO (long net buffered in the repair round),11.0,0.0,3.8,0,0,3186,22757

@@ -13,3 +13,17 @@ bfe_part,setup_slack_ns,0.019557
 bfe_part,synth_cells,14346
 bfe_part,timed_endpoints,15434
 bfe_part,wire_length_um,259029
+bfe_part_revb,bench_desc_per_ns,4.2508
+bfe_part_revb,bench_latency_cycles,14
+bfe_part_revb,cell_area_um2,3186.33
+bfe_part_revb,core_area_um2,17548.4
+bfe_part_revb,die_area_um2,18148.6
+bfe_part_revb,excepted_endpoints,0
+bfe_part_revb,exceptions,2
+bfe_part_revb,hold_slack_ns,0.003795
+bfe_part_revb,period_ns,0.941
+bfe_part_revb,power_mw,49.3856
+bfe_part_revb,setup_slack_ns,0.010993
+bfe_part_revb,synth_cells,14519
+bfe_part_revb,timed_endpoints,15440
+bfe_part_revb,wire_length_um,261842

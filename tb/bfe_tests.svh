@@ -1149,6 +1149,7 @@
 
   logic [11:0] failover_bvid [8];
   logic [6:0]  failover_slot [8];
+  logic [47:0] failover_macs [8][16][8];   // DA MAC by slot, down bits and way
 
   // Set used by a unicast DA hit on a slot that allows failover
   function automatic logic [1:0] failover_set(logic [1:0] slot_set, logic [3:0] downs);
@@ -1170,8 +1171,26 @@
     return {40'h00_1B_21_00_FE, 4'(index), 4'h0};
   endfunction
 
-  function automatic logic [47:0] failover_mac(int index, logic [3:0] downs);
-    return {40'h00_1B_21_0F_00, 4'(index), downs};
+  // DA entry of the given slot and down bits in the given way. The way changes the upper bits of the row, so
+  // that the ways do not fill the same rows, and a row whose way is taken moves the MAC to another salt. The
+  // MAC used is kept for the lookups.
+  function automatic logic [143:0] place_failover(int index, logic [3:0] downs, int way);
+    logic [11:0] bvid;
+    logic [47:0] mac;
+    logic [7:0]  row;
+    bvid = failover_bvid[index];
+    for (int salt = 0; salt < 16; salt++) begin
+      mac = {32'h00_1B_21_0F, 4'(4 * way + way / 4), 4'(salt), 4'(index), downs};
+      row = bmac_row(mac, bvid);
+      if (!bmac_used[row][way]) begin
+        bmac_used[row][way] = 1'b1;
+        failover_macs[index][downs][way] = mac;
+        return write_packet(TABLE_BMAC, 3'(way), row,
+                            bmac_unicast(1'b1, bvid, mac, {4'h4, downs, 4'h3, downs, 4'h2, downs, 4'h1, downs}, downs));
+      end
+    end
+    fail($sformatf("no free row in B-MAC way %0d for slot %0d, down bits %04b", way, index, downs));
+    return '0;
   endfunction
 
   function automatic logic [47:0] failover_group(int index);
@@ -1232,7 +1251,7 @@
     packets.push_back(injection_packet(10, 20));
     packets.push_back(write_packet(TABLE_ECT, 3'd0, 8'h0D, ect_with_slot('0, failover_bvid[7][3:0], failover_slot[7])));
 
-    // All sixteen down patterns behind each failover set, a few behind the other slots
+    // All sixteen down patterns behind each failover set in every B-MAC way, a few behind the other slots
     for (int k = 0; k < 4; k++)
       for (int d = 0; d < 16; d++) patterns[k].push_back(4'(d));
     patterns[4] = '{4'b0010, 4'b0011, 4'b1110, 4'b1111};
@@ -1247,13 +1266,9 @@
       packets.push_back(place_isid(failover_isid(index), bvid, 16'hFA00 + 16'(index)));
       packets.push_back(place_bmac(bvid, failover_peer(index),
                                    bmac_unicast(1'b1, bvid, failover_peer(index), 32'hA3A2A1A0, 4'b1111)));
-      foreach (patterns[index][i]) begin
-        logic [3:0] d;
-        d = patterns[index][i];
-        packets.push_back(place_bmac(bvid, failover_mac(index, d),
-                                     bmac_unicast(1'b1, bvid, failover_mac(index, d),
-                                                  {4'h4, d, 4'h3, d, 4'h2, d, 4'h1, d}, d)));
-      end
+      foreach (patterns[index][i])
+        for (int way = 0; way < (index < 4 ? model.bmac_ways : 1); way++)
+          packets.push_back(place_failover(index, patterns[index][i], way));
     end
 
     // A multicast entry has the down bit of its slot's set in the overlaid fields, and must not fall back.
@@ -1270,21 +1285,33 @@
       foreach (patterns[index][i]) begin
         logic [3:0] d;
         d = patterns[index][i];
-        descriptor = lookup_descriptor(1'b0, 1'b0, 8'h00, failover_isid(index), failover_mac(index, d), failover_peer(index));
+        descriptor = lookup_descriptor(1'b0, 1'b0, 8'h00, failover_isid(index), failover_macs[index][d][0],
+                                       failover_peer(index));
         lookups.push_back(descriptor);
         hand_expect(descriptor, '1, failover_expected(index, d, 1'b0, 8'h00, 1'b1));
         for (int j = 0; j < 4; j++) begin
-          descriptor = lookup_descriptor(1'b1, 1'b0, 8'hA0 + 8'(j), failover_isid(index), failover_mac(index, d),
-                                         failover_peer(index));
+          descriptor = lookup_descriptor(1'b1, 1'b0, 8'hA0 + 8'(j), failover_isid(index),
+                                         failover_macs[index][d][0], failover_peer(index));
           lookups.push_back(descriptor);
           hand_expect(descriptor, '1, failover_expected(index, d, 1'b1, 8'hA0 + 8'(j), 1'b1));
         end
       end
     end
 
+    // Each way finds its own lowest live set, so the entries in the other ways are looked up too.
+    for (int index = 0; index < 4; index++)
+      for (int d = 0; d < 16; d++)
+        for (int way = 1; way < model.bmac_ways; way++) begin
+          descriptor = lookup_descriptor(1'b0, 1'b0, 8'h00, failover_isid(index), failover_macs[index][d][way],
+                                         failover_peer(index));
+          lookups.push_back(descriptor);
+          hand_expect(descriptor, '1, failover_expected(index, 4'(d), 1'b0, 8'h00, 1'b1));
+        end
+
     // SA miss after a fallback
     for (int j = 0; j < 2; j++) begin
-      descriptor = lookup_descriptor(1'b1, 1'b0, 8'hA0 + 8'(j), failover_isid(1), failover_mac(1, 4'b0010), FAILOVER_UNKNOWN);
+      descriptor = lookup_descriptor(1'b1, 1'b0, 8'hA0 + 8'(j), failover_isid(1), failover_macs[1][4'b0010][0],
+                                     FAILOVER_UNKNOWN);
       lookups.push_back(descriptor);
       hand_expect(descriptor, '1, failover_expected(1, 4'b0010, 1'b1, 8'hA0 + 8'(j), 1'b0));
     end

@@ -3,9 +3,9 @@
 ## Switch
 
 The bench checks revision B when a run has the plusarg `+revision_b`. The bench entry of
-designs/bfe_part_revb.json takes the eleven plusargs of designs/bfe_part.json with
-`+revision_b` added to each, and `+test=failover +revision_b` as a twelfth. A bench compiled
-with the define `REVISION_B` runs every test in revision B mode without the plusarg.
+designs/bfe_part_revb.json takes the twelve plusargs of designs/bfe_part.json, `+test=failover`
+among them, with `+revision_b` added to each. A bench compiled with the define `REVISION_B`
+runs every test in revision B mode without the plusarg.
 
 ## Checks
 
@@ -25,7 +25,7 @@ value, so the same run shows that the base revision never falls back.
 
 | Part | Content |
 |---|---|
-| Down patterns | All 16 down patterns of a unicast DA entry behind a failover slot of each set (0 to 3), one lookup without RPFC and one from each of the four hops of the SA entry. With all four down the slot's set is kept. |
+| Down patterns | All 16 down patterns of a unicast DA entry behind a failover slot of each set (0 to 3), one lookup without RPFC and one from each of the four hops of the SA entry. With all four down the slot's set is kept. Each way finds its own lowest live set, so the same 64 entries are also written to every other B-MAC way and looked up once each without RPFC. |
 | Other slots | Failover clear, slot invalid with its failover bit set, failover without RPFC, and a failover slot in an uncorrectable ECT row. None of them falls back. |
 | Multicast, misses | A multicast DA entry whose overlaid fields carry the down bit of the slot's set, and a DA miss, keep the slot's set, and RPFC passes or drops by that set's hop. An SA miss after a fallback drops. |
 | Link events | 24 services on these slots under random traffic on all pipes, while DA entries change their down bits and slots their set, failover and RPFC bits. Checked against the model. |
