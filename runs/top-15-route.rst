@@ -48,6 +48,23 @@ into the broadcast registers, and the worst hold endpoints are scan links into t
    u_cfg_decoder.wr_data[125]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1598.4 1596.5    1.8 (MET)
    g_pipe[5].u_port.in_data[47]$_DFF_P_/SI (SDFHx3_ASAP7_75t_L)  459.5  461.9    2.3 (MET)
 
+Flat timing
+-----------
+
+``make flat-timing`` timed the final netlists and SPEFs of both levels flat, every partition copy included,
+four sessions of 4 to 5 minutes and 8 GB each::
+
+   PASS flat_func_slow: setup WNS 1.8 ps TNS 0.0 ps, hold WNS 19.2 ps TNS 0.0 ps
+   PASS flat_shift_slow: setup WNS 739.9 ps TNS 0.0 ps, hold WNS 19.2 ps TNS 0.0 ps
+   FAIL flat_func_fast: hold slack below 0; setup WNS 287.6 ps TNS 0.0 ps, hold WNS -2.9 ps TNS -4.6 ps
+   FAIL flat_shift_fast: hold slack below 0; setup WNS 817.9 ps TNS 0.0 ps, hold WNS -2.9 ps TNS -4.6 ps
+
+Run top-13 had missed setup by 207.3 ps flat. With the slew-limited views the write bus now meets it. The
+five hold misses are spine registers into the partitions' descriptor registers (``u_part6/desc[1]`` the
+worst, then ``u_part1`` and ``u_part7``), which the top timed at +2.3 ps or better on the views. The ECO
+rounds repair hold with a 5 ps margin, so a wider margin on the partition inputs is the next step; the gap
+has not been traced path by path.
+
 Sign-off
 --------
 
@@ -55,4 +72,19 @@ Sign-off
 the limit at both corners (699.2 to 756.2 ps against a mean of 732.4 ps at SS), where run top-13 had 162 of
 1,688 beyond it.
 
-The full sign-off of this database had not finished when this record was written.
+``signoff run signoff/bfe_top.toml --record -j 8`` on the final database, both modes, had passed these
+checks when this record was written: lock, size, design, equiv, structure, rtl, coverage, bench, gatesim,
+crossings, mutants, grid, lvs, placement, parasitics, corners, macros, drc, constrained, exceptions, sdc
+and power. Its IR drop, levels and record checks had not finished. Three checks failed::
+
+   fail slew/func/TT: 64.112 ps (at most 60), g_pipe[1].u_spine.desc_valid$_SDFF_PN0_/CLK; 13 of 4330 pins over
+   fail slew/func/SS: 2 pins over; worst output1711/A 0.371 ns (at most 0.32), wire7787/A 0.3501 ns (at most 0.32)
+   fail pending/setup/func/SS: nothing fails under the pending row bfe_top:slack:setup/func/SS: remove the row
+
+The first is the ``clocks`` check, the second ``electrical``, and the third is ``slack``, which failed only
+on the pending rows of run top-13, since setup and hold now pass everywhere. With those rows removed,
+``--only slack`` passed on its own::
+
+   figures: period_ns=0.941 setup_slack_ns=0.001835 hold_slack_ns=0.00234
+
+The grid passed the deck's DRC and LVS at the new pitches, which run top-14 had never checked.

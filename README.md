@@ -9,7 +9,7 @@ placed eight times (`u_part0` to `u_part7`, each with ten SEC-DED SRAMs at
 five B-MAC ways), and the top `bfe_top` with the pipe ports, spine,
 configuration decoder, read-back merge and counters.
 
-![Top level after routing](runs/top-13-route.png)
+![Top level after routing](runs/top-15-route.png)
 
 The specification is in doc/: the plan (structure, floorplan, clocking),
 the interface (everything seen at the ports, bit by bit), the integration
@@ -34,21 +34,32 @@ the partition, and the top's outline does not depend on its own cell area.
 
 ## Status
 
-Figures come from commit `ec0a0ae` (partition run part-06 and its sign-off),
-`e26ab38` (bench, coverage, mutants and the four-state simulation of the
-frozen RTL), `19a5a40` (top run top-13, built by that commit's scripts,
-with its ECO round stopped as described below) and `6a6da68` (the top's
-full sign-off of run top-13, and the partition's sign-off again on the same
-RTL). Earlier runs name their commits in their records.
+Figures come from the scripts of commit `d5cbdda` (runs part-08 and top-15)
+and `e823378` (revision B, run part-08-revb-2), as recorded in the commit
+after each:
+the partition rebuilt from a clean checkout (run part-08, the same figures
+as run part-06 to the last digit) and signed off again, and the top rebuilt
+from its RTL on those views (run top-15). `e26ab38` holds the bench,
+coverage, mutant and four-state figures of the frozen RTL. Earlier runs name
+their commits in their records.
 
 The partition is signed off: `signoff run signoff/bfe_part.toml` gives
-SIGNOFF PASS on its routed database (run part-06). The top is routed,
+SIGNOFF PASS on its routed database (run part-08). The top is routed,
 filled, streamed with the partitions merged, and has its hand-off views, but
-it is not signed off. Its ECO round on the routed database stopped in the
-router (DRT-1231), so the top's own setup and hold misses after routing
-remain, and flat timing of the whole block finds setup misses on the write
-bus into the partitions that the partition's timing view does not show.
-Revision B is not started.
+it is not signed off. Its full sign-off (run top-15) passes setup and hold
+at every corner and mode, DRC, LVS, the grid and placement, and fails on
+clock pin slew at TT (13 pins) and signal slew (2 pins). Its IR drop,
+levels and record checks had not finished when these figures were written. Flat
+timing of the whole block meets setup and misses hold by 2.9 ps on five
+paths into the partitions.
+
+Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
+patch of the frozen RTL, a netlist patch worked out against a new synthesis
+and applied to the signed-off database, and a repair round, with its own
+sign-off configuration (`signoff/bfe_part_revb.toml`), which gives SIGNOFF
+PASS on its routed database (run part-08-revb-2, recorded in
+runs/signoff.csv). The top has not yet been built on the revision B
+partition.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,24 +70,28 @@ Revision B is not started.
 | Line and branch coverage | 90% (from RTL freeze) | 100% and 100% at both levels | `make ci-bench` |
 | Four-state simulation after reset | no control output unknown | none unknown (24 control bits, 1,096 cycles) | `make fourstate` |
 | Partition cells at first synthesis | about 22,000 | 14,433 at 5 ways | part-01 |
-| Partition utilisation | 52% of free area | 51.6% at the frozen outline | part-06 |
-| Partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part-06 |
-| Partition setup / hold, routed | 0 ps or better | +19.6 ps / +3.7 ps | part-06 |
-| Partition IR drop, power | at most 1% | 0.66% at 49.3 mW | part-06 |
+| Partition utilisation | 52% of free area | 51.6% at the frozen outline | part-08 |
+| Partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | part-08 |
+| Partition setup / hold, routed | 0 ps or better | +19.6 ps / +3.7 ps | part-08 |
+| Partition IR drop, power | at most 1% | 0.66% at 49.3 mW | part-08 |
 | Top outline | 3:1, channels at most 12 um | 896.2 x 298.9 um (2.998), 11.6 um | `make check-targets-top` |
-| SLVT share per level | at most 28% | 0.9% / 2.4% | `make check-targets-*` |
-| Port register skew at the top | within 47.05 ps (5% of the period) of the mean arrival of all registers, as sign-off measures it | 56.3 ps at SS, 162 of 1,688 beyond | top-13, `make check-targets-top` |
-| Top setup / hold, routed (partition views) | 0 ps or better | -60.0 ps / -27.5 ps | top-13 |
-| Flat timing, whole block | 0 ps or better | setup -207.3 ps (SS), hold -32.6 ps | top-13, `make flat-timing` |
-| Top routing | no overflow, no marker | 0 overflow, 0 markers, 998 mm of wire | top-13 |
-| Top IR drop | at most 2% | 4.87% VDD, 4.07% VSS | top-13 |
-| Top full sign-off | SIGNOFF PASS | FAIL in run top-13: 20 checks pass; slack, slew, clocks and IR open; crossings, equiv and rtl pass once configured | top-13 |
-| Revision B (ECT fast failover) | both revisions signed off | not started | open |
+| SLVT share per level | at most 28% | 0.9% / 1.7% | `make check-targets-*` |
+| Port register skew at the top | within 47.05 ps (5% of the period) of the mean arrival of all registers, as sign-off measures it | SS 699.2 to 756.2 ps against a mean of 732.4 ps, FF 424.6 to 459.4 ps against 448.5 ps, none of 1,688 beyond | top-15, `make check-targets-top` |
+| Top setup / hold, routed (partition views) | 0 ps or better | +1.8 ps / +2.3 ps, sign-off `slack` PASS | top-15 |
+| Flat timing, whole block | 0 ps or better | setup +1.8 ps (SS), hold -2.9 ps (FF) on 5 spine-to-partition paths | top-15, `make flat-timing` |
+| Top routing | no overflow, no marker | 0 overflow, 0 markers after both ECO rounds | top-15 |
+| Top IR drop | at most 2% | not finished in run top-15; 1.08% VDD, 1.16% VSS solved for the new grid on run top-13's layout (estimate) | top-15 |
+| Top full sign-off | SIGNOFF PASS | FAIL in run top-15: setup and hold pass; clock slew, signal slew open, IR drop unfinished | top-15 |
+| Revision B, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, +11.0 ps / +3.8 ps | part-08-revb |
+| Revision B, top | SIGNOFF PASS | not built | open |
 
 Every open item stands in signoff/pending with its figure. Known weaknesses:
 the partition's hold margin (+3.7 ps) is below the 4 to 6 ps that
 flat timing can take inside a block. Every figure through the SRAMs rests on
-their typical-only timing views and is an estimate.
+their typical-only timing views and is an estimate. The partition's sign-off report
+(run part-08) was made before the failover test was widened to every B-MAC
+way; with the new test only lock, design and bench were run again at both
+levels.
 
 ## Build and test
 
@@ -101,15 +116,18 @@ hand-off views, runs the sign-off command at both levels, and then our own
 checks: scan shift through every chain, the netlist and floorplan checks,
 the target checks (`scripts/check_targets.tcl`), flat timing of the whole
 block in sta (`scripts/flat_sta.tcl`) and the four-state simulation. It takes
-hours, and has not yet run end to end from a clean checkout. Every level
-has been built by its targets in stages, and the top's last three stages
-(fill, GDS, views) ran by hand on the routed database of run top-13, because
-its ECO stage stopped in the router. `make flat-timing` fails today with the
-figures above.
+hours, and has not yet run end to end as one command. Both levels were last
+rebuilt from a clean checkout by the same stage targets (`make gds views
+scan-shift`, then `make top-gds top-views`), and the sign-off command and
+our own checks were then run on them one by one. `make flat-timing` fails
+today with the figure above. Revision B is built by `make signoff-revb`
+(eco/revb/revb.mk, part of `make signoff`) from the signed-off partition
+database.
 
 Stage targets are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco`, `final`, `gds` and `views` for the partition, and `top-place`,
 `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-gds` and
-`top-views` for the top. The top reads the partition's hand-off views as
+`top-views` for the top. The top's ECO runs in two rounds, `5_3_eco` and
+`5_4_eco`, each on the parasitics of the database before it. The top reads the partition's hand-off views as
 they lie in build/bfe_part, so `make views` comes first. `build/` holds every
 generated file and is not committed.
