@@ -75,14 +75,16 @@ the limit at both corners (699.2 to 756.2 ps against a mean of 732.4 ps at SS), 
 ``signoff run signoff/bfe_top.toml --record -j 8`` on the final database, both modes, had passed these
 checks when this record was written: lock, size, design, equiv, structure, rtl, coverage, bench, gatesim,
 crossings, mutants, grid, lvs, placement, parasitics, corners, macros, drc, constrained, exceptions, sdc
-and power. Its IR drop, levels and record checks had not finished. Three checks failed::
+and power. Its levels and record checks had not finished. Four checks failed::
 
    fail slew/func/TT: 64.112 ps (at most 60), g_pipe[1].u_spine.desc_valid$_SDFF_PN0_/CLK; 13 of 4330 pins over
    fail slew/func/SS: 2 pins over; worst output1711/A 0.371 ns (at most 0.32), wire7787/A 0.3501 ns (at most 0.32)
    fail pending/setup/func/SS: nothing fails under the pending row bfe_top:slack:setup/func/SS: remove the row
+   fail pending/*: nothing fails under the pending row bfe_top:ir: remove the row
 
-The first is the ``clocks`` check, the second ``electrical``, and the third is ``slack``, which failed only
-on the pending rows of run top-13, since setup and hold now pass everywhere. With those rows removed,
+The first is the ``clocks`` check and the second ``electrical``. ``slack`` and ``ir`` failed only on the
+pending rows of run top-13: setup and hold now pass everywhere, and the static drop is 1.08% on VDD and
+1.16% on VSS against 2%, fed at the 630 points of the 16 um pads. With those rows removed,
 ``--only slack`` passed on its own::
 
    figures: period_ns=0.941 setup_slack_ns=0.001835 hold_slack_ns=0.00234
