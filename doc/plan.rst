@@ -296,3 +296,28 @@ adds and moves at most 200 cells of the partition master, with unchanged cells
 locked during its placement, and its two new flip-flops join existing clock
 leaves and scan chains. The floorplan, macros, pins, clock tree and top stay
 as they are.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check leaves two mutants of the partition alive. Neither
+can be killed by legal traffic, because both change the ports only when
+``desc_valid`` is high in two consecutive cycles. The interface forbids that,
+and the top cannot produce it, since ``bfe_pipe_port`` accepts a descriptor
+only when it sampled none in the cycle before.
+
+- Mutant 18 holds ``isid_read_done`` at 1. It is the load enable of the read
+  register in the four I-SID ways, which then loads in every cycle. The select
+  stage reads the ways only in the cycle after the read, when the register
+  holds the same word, and a descriptor that reads no way makes it load zeros.
+- Mutant 96 inverts ``valid[7]`` as the load enable of ``p8_lookup``,
+  ``p8_config``, ``p8_opcode`` and ``p8_read_error``. They then load one
+  cycle early from the stage 6 registers, which hold the same descriptor for
+  at least two cycles, and the result stage reads them only while ``valid[8]``
+  is high.
+
+This is an argument from the RTL. A property check with the spacing rule as
+an assumption, run outside the repository and not rebuilt by it, proved the
+two facts it rests on and found no difference between either mutant and the
+design within 24 cycles. Without the assumption both mutants differ at cycle
+11, on back-to-back descriptors.
