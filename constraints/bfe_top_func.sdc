@@ -9,6 +9,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The partition's timing views take their setup and hold arcs without derates, so the check arcs hold the
+# partition's own clock tree (about 200 ps at FF) at its nominal delay, where the flat timing of both levels
+# stretches it by 5%. The hold arcs get the partition's 5% here: without it the top had 7 to 10 ps more hold
+# slack at the partition inputs than the flat timing, which missed by 2.9 ps (run top-15). In a flat session
+# the partition is no Liberty cell and its own cells take the derates above.
+set partition_models [get_lib_cells -quiet */bfe_part]
+if {[llength $partition_models]} {
+    set_timing_derate -cell_check -early 1.05 $partition_models
+}
+
 # MODE
 # Scan shift is off in functional mode. The flow frees scan_en again so that shift paths get hold repair.
 set_case_analysis 0 [get_ports scan_en]

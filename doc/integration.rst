@@ -29,6 +29,14 @@ input but ``clk`` carries a 150 ps slew limit, which the top's repair and its
 sign-off enforce. The gap between the two edges covers the 5% derate on the
 partition's own paths, which the models leave out.
 
+The models are written without derates, so each hold value holds the level's
+own clock tree at its nominal delay. The top's constraints therefore derate
+the partition's check arcs by 5% on the early side
+(``set_timing_derate -cell_check -early 1.05``), which brings the hold slack
+at the partition inputs close to that of flat timing. The chip should do the
+same on ``bfe_top``'s models, whose hold values hold the top's tree of about
+450 ps at FF.
+
 The SRAMs have a typical timing view only. Every figure that rests on it is an
 estimate, and sign-off derates the macros by 10%.
 

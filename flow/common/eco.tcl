@@ -78,9 +78,11 @@ proc eco_finish {{reroute changed}} {
 }
 
 # Leaf nets that spread over a scattered group of registers can miss the clock pin slew limit (60 ps at TT).
-# A leaf whose register pins see more than the given slew at SS gets a BUFx16f as its driver.
-proc upsize_clock_leaves {limit} {
-    set leaf_driver [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# A leaf whose register pins see more than the given slew at SS gets a BUFx16f as its driver. Given a larger
+# master, a leaf that has a BUFx16f already gets that one: at the top two leaves of 26 and 31 registers behind
+# BUFx16f had 64 and 69 ps (run top-15).
+proc upsize_clock_leaves {limit {largest BUFx16f_ASAP7_75t_L}} {
+    set leaf_master BUFx16f_ASAP7_75t_L
     set upsized 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -94,8 +96,10 @@ proc upsize_clock_leaves {limit} {
                 set worst [expr {max($worst, [get_property [get_pins [$inst getName]/CLK] slew_max_rise])}]
             }
         }
-        if {$worst <= $limit || $driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} continue
-        $driver swapMaster $leaf_driver
+        if {$worst <= $limit || $driver eq ""} continue
+        set master [[$driver getMaster] getName]
+        if {![string match BUFx* $master] || $master eq $largest} continue
+        $driver swapMaster [[ord::get_db] findMaster [expr {$master eq $leaf_master ? $largest : $leaf_master}]]
         incr upsized
     }
     puts "ECO: $upsized clock leaf drivers upsized"

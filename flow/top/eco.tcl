@@ -22,7 +22,9 @@ eco_start $stage_in.spef $summary_name
 # corner. On the extracted wires the tree left them 31 ps early on average at SS (run top-13), against 15 ps
 # late on the placement estimate, so they are moved here. The port registers on each leaf net that arrive early
 # get BUFx4 stages in front of their clock pins, one for each 30 ps of their mean's lead, as long as their
-# latest register stays 35 ps inside the mean.
+# latest register stays 35 ps inside the mean. The stage that drives the registers is a BUFx16f: a BUFx4 left
+# 62 to 70 ps of slew at their pins at SS, and the leaf upsizing below cannot see a net made in the same round,
+# which has no parasitics yet (run top-15).
 set register_clocks {}
 foreach pin [all_registers -clock_pins] { dict set register_clocks [regsub {/[^/]+$} [get_full_name $pin] {}] $pin }
 set port_clocks {}
@@ -58,7 +60,8 @@ dict for {leaf entries} $leaves {
         set y [expr {$y + double($py) / $dbu / [llength $loads]}]
     }
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+        set master [expr {$index == 0 ? "BUFx16f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
             -buffer_name portdelay_$inserted -net_name portdelay_net_$inserted
         set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
         set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
@@ -69,10 +72,13 @@ puts [format "ECO: %d port registers, mean of all registers %.1f ps at SS, %d de
     [dict size $port_clocks] $mean $inserted]
 
 # CLOCK SLEW
-upsize_clock_leaves 55.0
+upsize_clock_leaves 55.0 BUFx24_ASAP7_75t_L
 
 # REPAIR
-repair_design
+# Long nets get a repeater every 150 um, as at global route: two nets of 170 and 180 um behind BUFx16f
+# repeaters reached 350 and 371 ps of slew at SS on the layers that the last reroute gave them, against 320 ps
+# (run top-15). 150 um of M2 stays inside the limit.
+repair_design -max_wire_length 150
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 move_off_partitions

@@ -22,7 +22,10 @@ write_summary grt_before_repair
 # The long broadcast and gather nets run 120 to 160 ps slower on their routes than placement estimated them.
 # Each repair runs outside incremental routing, and the changed nets are routed again after legalisation.
 # Started ahead of repair_timing, incremental routing stopped inside it with GRT-0228 (run top-07).
-repair_design
+# A long net's slew depends on the layer that the detailed router gives it: two nets of 170 and 180 um
+# behind BUFx16f repeaters reached 350 and 371 ps at SS against 320 ps (run top-15), so a net gets a repeater
+# every 150 um, which keeps it inside the limit on M2.
+repair_design -max_wire_length 150
 global_route -start_incremental
 move_off_partitions
 detailed_placement
