@@ -9,7 +9,7 @@ placed eight times (`u_part0` to `u_part7`, each with ten SEC-DED SRAMs at
 five B-MAC ways), and the top `bfe_top` with the pipe ports, spine,
 configuration decoder, read-back merge and counters.
 
-![Top level after routing](runs/top-15-route.png)
+![Top level after routing](runs/top-16-route.png)
 
 The specification is in doc/: the plan (structure, floorplan, clocking),
 the interface (everything seen at the ports, bit by bit), the integration
@@ -34,25 +34,25 @@ the partition, and the top's outline does not depend on its own cell area.
 
 ## Status
 
-Figures come from the scripts of commit `d5cbdda` (runs part-08 and top-15)
-and `e823378` (revision B, run part-08-revb-2), as recorded in the commit
-after each:
-the partition rebuilt from a clean checkout (run part-08, the same figures
-as run part-06 to the last digit) and signed off again, and the top rebuilt
-from its RTL on those views (run top-15). `e26ab38` holds the bench,
-coverage, mutant and four-state figures of the frozen RTL. Earlier runs name
-their commits in their records.
+Figures come from the scripts of commit `a911d26` (runs part-09 and
+top-16) and `e823378` (revision B, run part-08-revb-2), as recorded in the
+commit after each. Both levels were rebuilt from a clean checkout on a new
+machine: the partition (run part-09) and revision B gave their earlier
+figures to the last digit, and the top was built on the partition's views
+with the changes of run top-16. `e26ab38` holds the bench, coverage, mutant
+and four-state figures of the frozen RTL. Earlier runs name their commits in
+their records.
 
 The partition is signed off: `signoff run signoff/bfe_part.toml` gives
-SIGNOFF PASS on its routed database (run part-08). The top is routed,
-filled, streamed with the partitions merged, and has its hand-off views, but
-it is not signed off. Its full sign-off (run top-15) passes setup and hold
-at every corner and mode, DRC, LVS, the grid, IR drop and placement, and fails on
-clock pin slew at TT (13 pins) and signal slew (2 pins). Static IR drop
-passes at 1.08% (VDD) and 1.16% (VSS). Its levels and record checks had not
-finished when these figures were written. Flat
-timing of the whole block meets setup and misses hold by 2.9 ps on five
-paths into the partitions.
+SIGNOFF PASS on its routed database, with the bench that covers failover on
+every B-MAC way (run part-09). The top is routed, filled, streamed with the
+partitions merged, and has its hand-off views, but it is not signed off. In
+run top-16 setup and hold pass at every corner and mode, with the
+partition's hold arcs derated by 5% (doc/integration.rst), and flat timing
+of the whole block passes at both corners in both modes. Clock pin slew at
+TT misses on 4 pins and signal slew on 2 pins. The full sign-off of run
+top-16 had not finished when these figures were written, so its levels,
+IR drop, DRC and LVS results are those of run top-15 until it does.
 
 Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
 patch of the frozen RTL, a netlist patch worked out against a new synthesis
@@ -72,27 +72,35 @@ partition.
 | Four-state simulation after reset | no control output unknown | none unknown (24 control bits, 1,096 cycles) | `make fourstate` |
 | Partition cells at first synthesis | about 22,000 | 14,433 at 5 ways | part-01 |
 | Partition utilisation | 52% of free area | 51.6% at the frozen outline | part-08 |
-| Partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | part-08 |
-| Partition setup / hold, routed | 0 ps or better | +19.6 ps / +3.7 ps | part-08 |
-| Partition IR drop, power | at most 1% | 0.66% at 49.3 mW | part-08 |
+| Partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | part-09 |
+| Partition setup / hold, routed | 0 ps or better | +19.6 ps / +3.7 ps | part-09 |
+| Partition IR drop, power | at most 1% | 0.66% at 49.3 mW | part-09 |
 | Top outline | 3:1, channels at most 12 um | 896.2 x 298.9 um (2.998), 11.6 um | `make check-targets-top` |
 | SLVT share per level | at most 28% | 0.9% / 1.7% | `make check-targets-*` |
-| Port register skew at the top | within 47.05 ps (5% of the period) of the mean arrival of all registers, as sign-off measures it | SS 699.2 to 756.2 ps against a mean of 732.4 ps, FF 424.6 to 459.4 ps against 448.5 ps, none of 1,688 beyond | top-15, `make check-targets-top` |
-| Top setup / hold, routed (partition views) | 0 ps or better | +1.8 ps / +2.3 ps, sign-off `slack` PASS | top-15 |
-| Flat timing, whole block | 0 ps or better | setup +1.8 ps (SS), hold -2.9 ps (FF) on 5 spine-to-partition paths | top-15, `make flat-timing` |
-| Top routing | no overflow, no marker | 0 overflow, 0 markers after both ECO rounds | top-15 |
+| Port register skew at the top | within 47.05 ps (5% of the period) of the mean arrival of all registers, as sign-off measures it | SS 705.8 to 729.7 ps against a mean of 726.6 ps, FF 425.8 to 449.3 ps against 445.2 ps, none of 1,688 beyond | top-16, `make check-targets-top` |
+| Top setup / hold, routed (partition views, hold arcs derated 5%) | 0 ps or better | +4.1 ps / +0.04 ps, sign-off `slack` PASS | top-16 |
+| Flat timing, whole block | 0 ps or better | setup +4.1 ps (SS), hold 0.0 ps (FF), PASS in both modes | top-16, `make flat-timing` |
+| Top routing | no overflow, no marker | 0 overflow, 0 markers after both ECO rounds | top-16 |
 | Top IR drop | at most 2% | 1.08% VDD, 1.16% VSS (sign-off `ir` passes) | top-15 |
-| Top full sign-off | SIGNOFF PASS | FAIL in run top-15: setup and hold pass; IR drop passes; clock slew and signal slew open | top-15 |
+| Top full sign-off | SIGNOFF PASS | not signed off: setup and hold pass; clock pin slew open on 4 pins, signal slew on 2 (top-16); IR drop, DRC and LVS passed in run top-15 | top-16, top-15 |
 | Revision B, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, +11.0 ps / +3.8 ps | part-08-revb |
 | Revision B, top | SIGNOFF PASS | not built | open |
 
 Every open item stands in signoff/pending with its figure. Known weaknesses:
-the partition's hold margin (+3.7 ps) is below the 4 to 6 ps that
-flat timing can take inside a block. Every figure through the SRAMs rests on
-their typical-only timing views and is an estimate. The partition's sign-off report
-(run part-08) was made before the failover test was widened to every B-MAC
-way; with the new test only lock, design and bench were run again at both
-levels.
+
+- The top's hold margin is 0.04 ps at FF, on a scan link between two port
+  registers. Each ECO round repairs hold to 5 ps and then routes every net
+  again, and the last reroute took the rest.
+- The 5% derate on the partition's hold arcs is applied to the whole arc, so
+  it covers the partition's clock tree but undercounts a long data path
+  inside the partition. Flat timing is the judge of the boundary, and passes.
+- The partition's hold margin (+3.7 ps) is below the 4 to 6 ps that flat
+  timing can take inside a block.
+- Every figure through the SRAMs rests on their typical-only timing views and
+  is an estimate.
+- Two partition mutants survive the sign-off mutant check. Both change the
+  ports only on back-to-back descriptors, which the interface forbids
+  (doc/plan.rst, "Surviving mutants").
 
 ## Build and test
 
@@ -120,8 +128,7 @@ block in sta (`scripts/flat_sta.tcl`) and the four-state simulation. It takes
 hours, and has not yet run end to end as one command. Both levels were last
 rebuilt from a clean checkout by the same stage targets (`make gds views
 scan-shift`, then `make top-gds top-views`), and the sign-off command and
-our own checks were then run on them one by one. `make flat-timing` fails
-today with the figure above. Revision B is built by `make signoff-revb`
+our own checks were then run on them one by one. Revision B is built by `make signoff-revb`
 (eco/revb/revb.mk, part of `make signoff`) from the signed-off partition
 database.
 
