@@ -101,8 +101,15 @@ pin slew misses on 4 pins where run top-15 had 13. The signal slew still misses 
   driver in the channel between ``u_part3`` and ``u_part4``. How it came to sit beyond the 150 um limit has
   not been traced.
 
-Both rows stand in signoff/pending with these figures. The full run with ``--record`` was started after
-these checks.
+Both rows stand in signoff/pending with these figures. The full run ``signoff run signoff/bfe_top.toml
+--record -j 8`` followed. When this record was written, 100 minutes in, it had passed lock, size,
+structure, equiv, design, rtl, bench, coverage, gatesim, crossings, mutants, lvs, grid, power, macros,
+placement, drc, parasitics, slack, corners and ir, and gave ``electrical`` open with the figures above.
+Its clocks, routing, sdc, constrained, exceptions, levels and record checks had not reported::
+
+   PASS  drc          3 of 3 items passed, 4408 s
+   PASS  slack        30 of 30 items passed, 4725 s
+   PASS  ir           2 of 2 items passed, 5961 s
 
 Open
 ----

@@ -51,8 +51,10 @@ run top-16 setup and hold pass at every corner and mode, with the
 partition's hold arcs derated by 5% (doc/integration.rst), and flat timing
 of the whole block passes at both corners in both modes. Clock pin slew at
 TT misses on 4 pins and signal slew on 2 pins. The full sign-off of run
-top-16 had not finished when these figures were written, so its levels,
-IR drop, DRC and LVS results are those of run top-15 until it does.
+top-16 passed DRC, LVS, the grid, IR drop and 17 other checks before these
+figures were written. Its clocks, routing, sdc, constrained, exceptions,
+levels and record checks had not reported, so levels and record are still
+unjudged.
 
 Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
 patch of the frozen RTL, a netlist patch worked out against a new synthesis
@@ -82,7 +84,7 @@ partition.
 | Flat timing, whole block | 0 ps or better | setup +4.1 ps (SS), hold 0.0 ps (FF), PASS in both modes | top-16, `make flat-timing` |
 | Top routing | no overflow, no marker | 0 overflow, 0 markers after both ECO rounds | top-16 |
 | Top IR drop | at most 2% | 1.08% VDD, 1.16% VSS (sign-off `ir` passes) | top-15 |
-| Top full sign-off | SIGNOFF PASS | not signed off: setup and hold pass; clock pin slew open on 4 pins, signal slew on 2 (top-16); IR drop, DRC and LVS passed in run top-15 | top-16, top-15 |
+| Top full sign-off | SIGNOFF PASS | not signed off: setup, hold, DRC, LVS and IR drop pass; clock pin slew open on 4 pins (`--only` run), signal slew on 2; levels and record not yet reported | top-16 |
 | Revision B, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, +11.0 ps / +3.8 ps | part-08-revb |
 | Revision B, top | SIGNOFF PASS | not built | open |
 
