@@ -104,8 +104,9 @@ pin slew misses on 4 pins where run top-15 had 13. The signal slew still misses 
 Both rows stand in signoff/pending with these figures. The full run ``signoff run signoff/bfe_top.toml
 --record -j 8`` followed. When this record was written, 100 minutes in, it had passed lock, size,
 structure, equiv, design, rtl, bench, coverage, gatesim, crossings, mutants, lvs, grid, power, macros,
-placement, drc, parasitics, slack, corners and ir, and gave ``electrical`` open with the figures above.
-Its clocks, routing, sdc, constrained, exceptions, levels and record checks had not reported::
+placement, drc, parasitics, slack, corners, ir, exceptions, constrained and sdc, and gave ``electrical``
+and ``clocks`` open with the figures above. Its routing, levels and record checks had not reported after
+110 minutes::
 
    PASS  drc          3 of 3 items passed, 4408 s
    PASS  slack        30 of 30 items passed, 4725 s

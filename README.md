@@ -51,9 +51,9 @@ run top-16 setup and hold pass at every corner and mode, with the
 partition's hold arcs derated by 5% (doc/integration.rst), and flat timing
 of the whole block passes at both corners in both modes. Clock pin slew at
 TT misses on 4 pins and signal slew on 2 pins. The full sign-off of run
-top-16 passed DRC, LVS, the grid, IR drop and 17 other checks before these
-figures were written. Its clocks, routing, sdc, constrained, exceptions,
-levels and record checks had not reported, so levels and record are still
+top-16 passed DRC, LVS, the grid, IR drop and 20 other checks before these
+figures were written, with clocks and electrical open. Its routing, levels
+and record checks had not reported, so levels and record are still
 unjudged.
 
 Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
@@ -84,7 +84,7 @@ partition.
 | Flat timing, whole block | 0 ps or better | setup +4.1 ps (SS), hold 0.0 ps (FF), PASS in both modes | top-16, `make flat-timing` |
 | Top routing | no overflow, no marker | 0 overflow, 0 markers after both ECO rounds | top-16 |
 | Top IR drop | at most 2% | 1.08% VDD, 1.16% VSS (sign-off `ir` passes) | top-15 |
-| Top full sign-off | SIGNOFF PASS | not signed off: setup, hold, DRC, LVS and IR drop pass; clock pin slew open on 4 pins (`--only` run), signal slew on 2; levels and record not yet reported | top-16 |
+| Top full sign-off | SIGNOFF PASS | not signed off: setup, hold, DRC, LVS and IR drop pass; clock pin slew open on 4 pins, signal slew on 2; routing, levels and record not yet reported | top-16 |
 | Revision B, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, +11.0 ps / +3.8 ps | part-08-revb |
 | Revision B, top | SIGNOFF PASS | not built | open |
 
