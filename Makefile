@@ -268,7 +268,7 @@ check-netlist-fault: $(PART_DIR)/1_synth.odb
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command and our own checks. The top reads views of
 # the partition's final database.
-signoff: signoff-part signoff-top signoff-revb
+signoff: signoff-part signoff-top signoff-revb signoff-revb-top
 
 signoff-part: gds views scan-shift scan-shift-fault check-netlist check-netlist-fault check-floorplan
 	signoff run signoff/$(PART).toml --out build/signoff/$(PART)

@@ -10,7 +10,10 @@ Views
 
 ``make views`` builds the partition's hand-off views into build/bfe_part/, and
 ``make top-gds top-views`` the top's into build/bfe_top/, each named after its
-level (``bfe_top.gds``, ``bfe_top.lef``, ``bfe_top_slow.lib`` and so on):
+level (``bfe_top.gds``, ``bfe_top.lef``, ``bfe_top_slow.lib`` and so on).
+Revision B's are built by ``make revb-gds revb-views`` into
+build/bfe_part_revb/ and ``make revb-top-gds revb-top-views`` into
+build/bfe_top_revb/, with the same names:
 
 ==========================  ==============================================
 View                        Content

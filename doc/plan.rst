@@ -297,6 +297,16 @@ locked during its placement, and its two new flip-flops join existing clock
 leaves and scan chains. The floorplan, macros, pins, clock tree and top stay
 as they are.
 
+The revision B partition's abstract is the same file as the base one, byte for
+byte, so the top keeps its routed database. Revision B of the top is that
+database streamed with the revision B partition's GDS (``make revb-top-gds``,
+which refuses an abstract that differs), its views written on the revision B
+partition's views (``make revb-top-views``, into build/bfe_top_revb/), and its
+own sign-off configuration, ``signoff/bfe_top_revb.toml``, whose RTL is the
+patched copy of every level and whose bench runs every test with
+``+revision_b``. Its ``levels`` check reads the revision B partition's own
+sign-off run.
+
 Surviving mutants
 -----------------
 

@@ -1,4 +1,4 @@
-# Prints the [power] sources of signoff/bfe_top.toml for the top's floorplan database (BUMP_DB).
+# Prints the [power] sources of signoff/bfe_top.common.toml for the top's floorplan database (BUMP_DB).
 set bump_pitch 43.2
 set first_x 28.8
 set first_y 21.6

@@ -9,7 +9,8 @@ REVB_PATCH := eco/revb/rtl.patch
 REVB_BASE_DB := $(PART_DIR)/6_final.odb
 REVB_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(REVB_JSON)"))["files"]))')
 
-.PHONY: revb-rtl revb-synth revb-eco revb-gds revb-views revb-scan revb-scan-fault signoff-revb
+.PHONY: revb-rtl revb-synth revb-eco revb-gds revb-views revb-scan revb-scan-fault signoff-revb revb-top-gds \
+	revb-top-views signoff-revb-top
 
 define run_revb
 	@mkdir -p $(3)/reports $(3)/logs
@@ -165,3 +166,48 @@ revb-scan-fault: $(REVB_PART_DIR)/6_final.odb $(REVB_LENGTHS)
 		> $(REVB_PART_DIR)/logs/scan_shift_cut.log 2>&1; then echo "the shift test passed a cut chain"; exit 1; fi
 	@grep -E '^(chain|SCAN)' $(REVB_PART_DIR)/logs/scan_shift_cut.log | grep -v ' 0 wrong'
 	@echo "the shift test refused the cut chain"
+
+# TOP
+# The revision B partition keeps the signed-off partition's abstract (its LEF is the same to the byte), so
+# the top keeps its routed database. Revision B of the top is that database streamed with the revision B
+# partition's GDS, its views written with the revision B partition's views, and its own sign-off. It reads
+# build/bfe_top as it lies, like the partition's ECO reads build/bfe_part.
+REVB_TOP_DIR := build/bfe_top_revb
+
+$(REVB_TOP_DIR)/hash/gds: FORCE
+	$(call stamp,$(TOP_DIR)/6_final.def $(REVB_PART_DIR)/$(PART).gds $(PLATFORM_DIR)/KLayout/asap7.lyt)
+
+$(REVB_TOP_DIR)/$(TOP).gds: $(REVB_TOP_DIR)/hash/gds
+	@cmp -s $(PART_VIEWS)/$(PART).lef $(REVB_PART_DIR)/$(PART).lef \
+		|| { echo "the revision B partition's abstract differs from the one the top was routed with"; exit 1; }
+	$(call stream_top,$(REVB_PART_DIR)/$(PART).gds,$(REVB_TOP_DIR))
+
+define run_revb_top_views
+	@mkdir -p $(REVB_TOP_DIR)/logs
+	@echo "openroad flow/top/views.tcl ($(1), $(REVB_TOP_DIR))"
+	@BUILD_DIR=$(TOP_DIR) OUT_DIR=$(REVB_TOP_DIR) VIEWS_DIR=$(REVB_PART_DIR) CORNER=$(1) $(OPENROAD) \
+		flow/top/views.tcl > $(REVB_TOP_DIR)/logs/7_views_$(1).log 2>&1 \
+		|| { tail -30 $(REVB_TOP_DIR)/logs/7_views_$(1).log; exit 1; }
+endef
+
+$(REVB_TOP_DIR)/hash/views: FORCE
+	$(call stamp,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef flow/top/views.tcl \
+		$(foreach corner,slow typical fast,$(REVB_PART_DIR)/$(PART)_$(corner).lib))
+
+$(REVB_TOP_DIR)/$(TOP)_slow.lib $(REVB_TOP_DIR)/$(TOP).lef &: $(REVB_TOP_DIR)/hash/views | $(LIB_STAMP)
+	$(call run_revb_top_views,slow)
+
+$(REVB_TOP_DIR)/$(TOP)_typical.lib: $(REVB_TOP_DIR)/hash/views | $(LIB_STAMP)
+	$(call run_revb_top_views,typical)
+
+$(REVB_TOP_DIR)/$(TOP)_fast.lib: $(REVB_TOP_DIR)/hash/views | $(LIB_STAMP)
+	$(call run_revb_top_views,fast)
+
+$(REVB_TOP_DIR)/$(TOP).v $(REVB_TOP_DIR)/$(TOP).spef $(REVB_TOP_DIR)/$(TOP).sdc: $(REVB_TOP_DIR)/$(TOP).%: $(REVB_TOP_DIR)/hash/views
+	cp $(TOP_DIR)/6_final.$* $@
+
+revb-top-gds: $(REVB_TOP_DIR)/$(TOP).gds
+revb-top-views: $(foreach view,_slow.lib _typical.lib _fast.lib .lef .v .spef .sdc,$(REVB_TOP_DIR)/$(TOP)$(view))
+
+signoff-revb-top: revb-top-gds revb-top-views
+	signoff run signoff/bfe_top_revb.toml --out build/signoff/bfe_top_revb

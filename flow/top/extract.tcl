@@ -1,7 +1,8 @@
 source flow/top/setup.tcl
 set ::clock_tree_built 1
-# ECO_ROUND 2 extracts the database of the first ECO round.
-set stage [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2 ? "5_3_eco" : "5_route"}]
+# ECO_ROUND 2 and 3 extract the databases of the first and second ECO rounds.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set stage [dict get {1 5_route 2 5_3_eco 3 5_4_eco} $round]
 open_top_stage $stage.odb
 
 # PARASITICS

@@ -124,36 +124,55 @@ $(TOP_DIR)/hash/eco2: $(TOP_DIR)/5_3_eco.spef FORCE
 $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/hash/eco2
 	$(call run_top,flow/top/eco.tcl,5_4_eco,ECO_ROUND=2)
 
-$(eval $(call top_stage,final,5_4_eco.odb,6_final.odb))
+# The third round reads the second round's database and its own parasitics, fixes only the nets near a slew
+# limit and the endpoints near a miss, and routes only the nets of the cells that it changes.
+$(TOP_DIR)/hash/extract3: $(TOP_DIR)/5_4_eco.odb FORCE
+	$(call stamp,$< flow/top/extract.tcl $(TOP_COMMON))
+
+$(TOP_DIR)/5_4_eco.spef: $(TOP_DIR)/hash/extract3
+	$(call run_top,flow/top/extract.tcl,5_5_extract,ECO_ROUND=3)
+
+$(TOP_DIR)/hash/eco3: $(TOP_DIR)/5_4_eco.spef FORCE
+	$(call stamp,$< $(TOP_DIR)/5_4_eco.odb flow/top/eco3.tcl flow/top/partitions.tcl flow/common/eco.tcl flow/common/summary.tcl $(TOP_COMMON) $(TOP_VIEWS))
+
+$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/hash/eco3
+	$(call run_top,flow/top/eco3.tcl,5_5_eco)
+
+$(eval $(call top_stage,final,5_5_eco.odb,6_final.odb))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
-top-eco: $(TOP_DIR)/5_4_eco.odb
+top-eco: $(TOP_DIR)/5_5_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 
 # GDS
 # The partition's own GDS is merged in by name, with the same run-time .lyt as the partition's stream. The
 # partition abstract must be the one that the top was routed with.
 PART_GDS ?= $(PART_DIR)/$(PART).gds
-TOP_KLAYOUT_TECH := $(TOP_DIR)/klayout.lyt
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_VIEWS)/bfe_part.lef
 
 $(TOP_DIR)/hash/gds: $(TOP_DIR)/6_final.odb FORCE
 	$(call stamp,$(TOP_DIR)/6_final.def $(PART_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt)
 
-$(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/hash/gds
-	@test -f $(PART_GDS) || { echo "$(PART_GDS) is missing"; exit 1; }
+# $(1) is the partition's GDS, $(2) the folder of the run-time .lyt and the log.
+define stream_top
+	@test -f $(1) || { echo "$(1) is missing"; exit 1; }
+	@mkdir -p $(2)/logs
 	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
-		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP_KLAYOUT_TECH)
-	@echo "klayout def2stream.py ($(TOP))"
+		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(2)/klayout.lyt
+	@echo "klayout def2stream.py ($(TOP), $(1))"
 	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/6_final.def \
-		-rd in_files="$(PART_CELL_GDS) $(PART_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_KLAYOUT_TECH) \
-		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/6_gds.log 2>&1 \
-		|| { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+		-rd in_files="$(PART_CELL_GDS) $(1)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(2)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(2)/logs/6_gds.log; exit 1; }
+endef
+
+$(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/hash/gds
+	$(call stream_top,$(PART_GDS),$(TOP_DIR))
 
 top-gds: $(TOP_DIR)/$(TOP).gds
 
@@ -201,6 +220,6 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 # BUMP SOURCES
-# Prints the [power] sources for signoff/bfe_top.toml from the straps of the floorplan.
+# Prints the [power] sources for signoff/bfe_top.common.toml from the straps of the floorplan.
 top-bump-sources: $(TOP_DIR)/2_floorplan.odb
 	@BUMP_DB=$< $(OPENROAD) -no_splash scripts/bump_sources.tcl | grep -v '^\['

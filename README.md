@@ -137,7 +137,11 @@ database.
 Stage targets are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco`, `final`, `gds` and `views` for the partition, and `top-place`,
 `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-gds` and
-`top-views` for the top. The top's ECO runs in two rounds, `5_3_eco` and
-`5_4_eco`, each on the parasitics of the database before it. The top reads the partition's hand-off views as
+`top-views` for the top. The top's ECO runs in three rounds, `5_3_eco`,
+`5_4_eco` and `5_5_eco`, each on the parasitics of the database before it.
+The first two repair the whole top and route every net again; the third
+(`flow/top/eco3.tcl`) fixes only the nets near a slew limit and the
+endpoints within 3 ps of a miss, and routes only the nets of the cells that
+it adds or resizes. The top reads the partition's hand-off views as
 they lie in build/bfe_part, so `make views` comes first. `build/` holds every
 generated file and is not committed.
