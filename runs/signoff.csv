@@ -27,3 +27,18 @@ bfe_part_revb,setup_slack_ns,0.010993
 bfe_part_revb,synth_cells,14519
 bfe_part_revb,timed_endpoints,15440
 bfe_part_revb,wire_length_um,261842
+bfe_top,bench_desc_per_ns,4.2508
+bfe_top,bench_latency_cycles,14
+bfe_top,cell_area_um2,5256.75
+bfe_top,core_area_um2,265925
+bfe_top,die_area_um2,267860
+bfe_top,excepted_endpoints,36
+bfe_top,exceptions,10
+bfe_top,hold_slack_ns,0.004149
+bfe_top,max_delays_ns,0.941
+bfe_top,period_ns,0.941
+bfe_top,power_mw,419.621
+bfe_top,setup_slack_ns,0.00444
+bfe_top,synth_cells,11796
+bfe_top,timed_endpoints,23060
+bfe_top,wire_length_um,1.01029e+06

@@ -119,7 +119,7 @@ puts "ECO: $repeated signal repeaters, $upsized signal drivers upsized"
 # CLOCK SLEW
 # Leaves over the limit get a larger driver first. Where the driver is a BUFx24 already, the net is limited by
 # its wire: a BUFx24 clock repeater 70 um from four registers gave them 63 to 67 ps at SS (run top-16). The
-# registers over 61 ps at SS (59 ps at TT, which read 3% below SS on these pins in run top-16) then get a
+# registers over 61 ps at SS (about 59 ps at TT: run top-16's worst pin read 66.6 ps at SS, 64.6 at TT) get a
 # BUFx16f of their own at their centroid, which delays them by one stage; the repair below sees that stage.
 # A lower bar of 58 ps also split a 31-register leaf whose far register read 59.8 ps at SS. The new buffer's
 # input and the net's new wire then took that leaf's other registers from 58 to 73 ps (run top-17, first

@@ -9,7 +9,7 @@ placed eight times (`u_part0` to `u_part7`, each with ten SEC-DED SRAMs at
 five B-MAC ways), and the top `bfe_top` with the pipe ports, spine,
 configuration decoder, read-back merge and counters.
 
-![Top level after routing](runs/top-16-route.png)
+![Top level after routing (run top-17)](runs/top-17-route.png)
 
 The specification is in doc/: the plan (structure, floorplan, clocking),
 the interface (everything seen at the ports, bit by bit), the integration
@@ -34,35 +34,33 @@ the partition, and the top's outline does not depend on its own cell area.
 
 ## Status
 
-Figures come from the scripts of commit `a911d26` (runs part-09 and
-top-16) and `e823378` (revision B, run part-08-revb-2), as recorded in the
-commit after each. Both levels were rebuilt from a clean checkout on a new
-machine: the partition (run part-09) and revision B gave their earlier
-figures to the last digit, and the top was built on the partition's views
-with the changes of run top-16. `e26ab38` holds the bench, coverage, mutant
-and four-state figures of the frozen RTL. Earlier runs name their commits in
+Figures come from the scripts of commit `0610b9a` (run top-17, on run
+top-16's first two ECO rounds), `a911d26` (runs part-09 and top-16) and
+`e823378` (revision B, run part-08-revb-2), as recorded in the commit after
+each. Both levels were rebuilt from a clean checkout on a new machine in run
+part-09 and run top-16. `e26ab38` holds the bench, coverage, mutant and
+four-state figures of the frozen RTL. Earlier runs name their commits in
 their records.
 
-The partition is signed off: `signoff run signoff/bfe_part.toml` gives
-SIGNOFF PASS on its routed database, with the bench that covers failover on
-every B-MAC way (run part-09). The top is routed, filled, streamed with the
-partitions merged, and has its hand-off views, but it is not signed off. In
-run top-16 setup and hold pass at every corner and mode, with the
-partition's hold arcs derated by 5% (doc/integration.rst), and flat timing
-of the whole block passes at both corners in both modes. Clock pin slew at
-TT misses on 4 pins and signal slew on 2 pins. The full sign-off of run
-top-16 passed DRC, LVS, the grid, IR drop and 20 other checks before these
-figures were written, with clocks and electrical open. Its routing, levels
-and record checks had not reported, so levels and record are still
-unjudged.
+Both levels are signed off. `signoff run signoff/bfe_part.toml` gives
+SIGNOFF PASS on the partition's routed database, with the bench that covers
+failover on every B-MAC way (run part-09), and `signoff run
+signoff/bfe_top.toml` gives SIGNOFF PASS on the top's (run top-17, 29 checks,
+both modes), with its `levels` check on the partition's run. In run top-17 a
+third ECO round took the last clock and signal slew misses of run top-16 out
+and raised hold from 0.04 ps to 2.7 ps. Flat timing of the whole block
+passes at both corners in both modes. signoff/pending is empty.
 
 Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
 patch of the frozen RTL, a netlist patch worked out against a new synthesis
 and applied to the signed-off database, and a repair round, with its own
 sign-off configuration (`signoff/bfe_part_revb.toml`), which gives SIGNOFF
 PASS on its routed database (run part-08-revb-2, recorded in
-runs/signoff.csv). The top has not yet been built on the revision B
-partition.
+runs/signoff.csv). Its abstract is the base one to the byte, so revision B
+of the top is the top's routed database streamed with the revision B
+partition and timed on its views (`make revb-top-gds revb-top-views`,
+`signoff/bfe_top_revb.toml`). These are built on run top-17; the sign-off of
+revision B of the top had not finished when these figures were written.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -79,20 +77,26 @@ partition.
 | Partition IR drop, power | at most 1% | 0.66% at 49.3 mW | part-09 |
 | Top outline | 3:1, channels at most 12 um | 896.2 x 298.9 um (2.998), 11.6 um | `make check-targets-top` |
 | SLVT share per level | at most 28% | 0.9% / 1.7% | `make check-targets-*` |
-| Port register skew at the top | within 47.05 ps (5% of the period) of the mean arrival of all registers, as sign-off measures it | SS 705.8 to 729.7 ps against a mean of 726.6 ps, FF 425.8 to 449.3 ps against 445.2 ps, none of 1,688 beyond | top-16, `make check-targets-top` |
-| Top setup / hold, routed (partition views, hold arcs derated 5%) | 0 ps or better | +4.1 ps / +0.04 ps, sign-off `slack` PASS | top-16 |
-| Flat timing, whole block | 0 ps or better | setup +4.1 ps (SS), hold 0.0 ps (FF), PASS in both modes | top-16, `make flat-timing` |
-| Top routing | no overflow, no marker | 0 overflow, 0 markers after both ECO rounds | top-16 |
-| Top IR drop | at most 2% | 1.08% VDD, 1.16% VSS (sign-off `ir` passes) | top-15 |
-| Top full sign-off | SIGNOFF PASS | not signed off: setup, hold, DRC, LVS and IR drop pass; clock pin slew open on 4 pins, signal slew on 2; routing, levels and record not yet reported | top-16 |
+| Port register skew at the top | within 47.05 ps (5% of the period) of the mean arrival of all registers, as sign-off measures it | SS 707.3 to 731.5 ps against a mean of 727.8 ps, FF 427.1 to 450.6 ps against 446.1 ps, none of 1,688 beyond | top-17, `make check-targets-top` |
+| Top setup / hold, routed (partition views, hold arcs derated 5%) | 0 ps or better | +4.4 ps / +2.7 ps, sign-off `slack` PASS | top-17 |
+| Top slew, clock pins at TT / signal pins | at most 60 ps / 320 ps | worst register clock pin 55.9 ps at TT, signal 289.7 ps at SS; sign-off `clocks` and `electrical` PASS | top-17 |
+| Flat timing, whole block | 0 ps or better | setup +4.4 ps (SS), hold +3.4 ps (FF), PASS in both modes | top-17, `make flat-timing` |
+| Top routing | no overflow, no marker | 0 overflow, 0 markers after each ECO round; sign-off `routing` PASS | top-17 |
+| Top IR drop | at most 2% | 1.08% VDD, 1.16% VSS (sign-off `ir` PASS) | top-17 |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +4.4 ps, hold +4.1 ps at sign-off | top-17 |
 | Revision B, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, +11.0 ps / +3.8 ps | part-08-revb |
-| Revision B, top | SIGNOFF PASS | not built | open |
+| Revision B, top | SIGNOFF PASS | streamed and its views written on the top-17 database (`make revb-top-gds revb-top-views`); its sign-off (`signoff/bfe_top_revb.toml`) has not run | open |
 
 Every open item stands in signoff/pending with its figure. Known weaknesses:
 
-- The top's hold margin is 0.04 ps at FF, on a scan link between two port
-  registers. Each ECO round repairs hold to 5 ps and then routes every net
-  again, and the last reroute took the rest.
+- The top's hold margin is 2.7 ps at FF on the views and 3.4 ps flat, on
+  port input registers. The third ECO round repairs to 3 ps and keeps the
+  wires of unchanged nets; the first two rounds route every net again.
+- check_drc on the top's saved databases finds a few markers on router
+  patches west of x = 125 um, already after the main routing stage, which
+  move with the gcell grid (runs/top-17-route.rst). The sign-off routing
+  check, at two gcell sizes, reports none, and the kit's DRC deck passes the
+  GDS; the cause was not traced.
 - The 5% derate on the partition's hold arcs is applied to the whole arc, so
   it covers the partition's clock tree but undercounts a long data path
   inside the partition. Flat timing is the judge of the boundary, and passes.
@@ -131,8 +135,8 @@ hours, and has not yet run end to end as one command. Both levels were last
 rebuilt from a clean checkout by the same stage targets (`make gds views
 scan-shift`, then `make top-gds top-views`), and the sign-off command and
 our own checks were then run on them one by one. Revision B is built by `make signoff-revb`
-(eco/revb/revb.mk, part of `make signoff`) from the signed-off partition
-database.
+and `make signoff-revb-top` (eco/revb/revb.mk, part of `make signoff`) from
+the signed-off partition and top databases.
 
 Stage targets are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco`, `final`, `gds` and `views` for the partition, and `top-place`,
