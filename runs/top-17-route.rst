@@ -100,7 +100,12 @@ The worst flat hold, 3.4 ps, is inside the partitions; 3 of the 20 worst hold pa
 Sign-off
 --------
 
-A first full run, ``signoff run signoff/bfe_top.toml --record -j 8``, was stopped after 57 minutes. It had
+A sign-off of the first try's database, started beside the second try's detailed routing, was ended by the
+kernel's out-of-memory killer as its routing check began: the sign-off's own process held 26.7 GB and the
+router about 22 GB of the machine's 47. A top sign-off now runs alone.
+
+A first full run on the second try, ``signoff run signoff/bfe_top.toml --record -j 8``, was stopped after
+57 minutes. It had
 passed lock, size, design, structure, equiv, bench, coverage, rtl, gatesim, placement, mutants, grid,
 crossings, lvs, parasitics, slack, corners, power, macros, exceptions, constrained and sdc. Its electrical
 check failed only on the pending row of run top-16, which nothing matched any more::
