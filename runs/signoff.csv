@@ -42,3 +42,18 @@ bfe_top,setup_slack_ns,0.00444
 bfe_top,synth_cells,11796
 bfe_top,timed_endpoints,23060
 bfe_top,wire_length_um,1.01029e+06
+bfe_top_revb,bench_desc_per_ns,4.2508
+bfe_top_revb,bench_latency_cycles,14
+bfe_top_revb,cell_area_um2,5256.75
+bfe_top_revb,core_area_um2,265925
+bfe_top_revb,die_area_um2,267860
+bfe_top_revb,excepted_endpoints,36
+bfe_top_revb,exceptions,10
+bfe_top_revb,hold_slack_ns,0.004149
+bfe_top_revb,max_delays_ns,0.941
+bfe_top_revb,period_ns,0.941
+bfe_top_revb,power_mw,419.986
+bfe_top_revb,setup_slack_ns,0.00444
+bfe_top_revb,synth_cells,11796
+bfe_top_revb,timed_endpoints,23060
+bfe_top_revb,wire_length_um,1.01029e+06

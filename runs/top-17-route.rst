@@ -148,5 +148,13 @@ markers move with the grid, and the kit's DRC deck passes the GDS. Their cause w
 Open
 ----
 
-- Revision B of the top: its configuration, GDS and views are built on this database; its sign-off had not
-  run when this record was written.
+- Revision B of the top, on this database with the revision B partition's GDS and views:
+  ``signoff run signoff/bfe_top_revb.toml --record -j 8`` passed 29 checks, DRC, LVS, bench, timing,
+  clocks, electrical, IR drop, routing and levels among them, with the partition's revision B run as its
+  level. It failed only ``frozen``, which its configuration wrongly asked for::
+
+     ERROR frozen       0 of 1 items passed, 119 s
+             error run: frozen.start is the final layout itself
+     SIGNOFF FAIL bfe_top_revb (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, faults, record
+
+  The [frozen] section is taken out of ``signoff/bfe_top_revb.toml``; the run has to be repeated.

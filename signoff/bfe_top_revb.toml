@@ -26,8 +26,5 @@ odb = "build/bfe_top/6_final.odb"
 gds = "build/bfe_top_revb/bfe_top.gds"
 
 # ECO
-# Nothing at the top changes: every cell, wire and clock buffer stays where the base revision put it.
-[frozen]
-start = "build/bfe_top/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "revision B changes the partition only, whose abstract is unchanged"
+# No [frozen] section: the top's database is the base revision's file itself, which sign-off refuses as its
+# own start ("frozen.start is the final layout itself", run top-17).

@@ -59,8 +59,11 @@ PASS on its routed database (run part-08-revb-2, recorded in
 runs/signoff.csv). Its abstract is the base one to the byte, so revision B
 of the top is the top's routed database streamed with the revision B
 partition and timed on its views (`make revb-top-gds revb-top-views`,
-`signoff/bfe_top_revb.toml`). These are built on run top-17; the sign-off of
-revision B of the top had not finished when these figures were written.
+`signoff/bfe_top_revb.toml`). On run top-17 its sign-off passed 29 checks,
+DRC, LVS, timing, slew, IR drop, routing and levels among them, and failed
+only `frozen`, whose start named the top's final database itself, which
+sign-off refuses. The section was taken out of the configuration, and the
+run has not been repeated since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -85,7 +88,7 @@ revision B of the top had not finished when these figures were written.
 | Top IR drop | at most 2% | 1.08% VDD, 1.16% VSS (sign-off `ir` PASS) | top-17 |
 | Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +4.4 ps, hold +4.1 ps at sign-off | top-17 |
 | Revision B, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, +11.0 ps / +3.8 ps | part-08-revb |
-| Revision B, top | SIGNOFF PASS | streamed and its views written on the top-17 database (`make revb-top-gds revb-top-views`); its sign-off (`signoff/bfe_top_revb.toml`) has not run | open |
+| Revision B, top | SIGNOFF PASS | SIGNOFF FAIL on `frozen` alone (a configuration error, since removed), 29 checks pass; not repeated | top-17 |
 
 Every open item stands in signoff/pending with its figure. Known weaknesses:
 
