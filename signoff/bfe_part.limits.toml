@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 1.4
 macro_mw.fakeram_256x64 = 0.9
+
+# Outline at RTL freeze: 52% utilisation of the area that macros and halos leave free gives 101.844 x 178.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 18149

@@ -88,3 +88,8 @@ min = 4.25
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 17
+
+# Outline at RTL freeze: eight partitions on a 113.472 um pitch with 11.628 um channels, 3:1, gives 896.184 x 298.890 um
+[[goal]]
+figure = "die_area_um2"
+max = 267861
