@@ -59,7 +59,7 @@ endef
 # builder, database, its copy
 define build_fault
 	@mkdir -p $(FAULT_DIR)
-	@CHECK_DB=$(2) FAULT_DB=$(3) $(OPENROAD) tests/check_targets_$(1).tcl > $(FAULT_DIR)/build_$(1).log 2>&1 \
+	@CHECK_DB=$(2) FAULT_DB=$(3) $(OPENROAD) tests/cases/check_targets_$(1).tcl > $(FAULT_DIR)/build_$(1).log 2>&1 \
 		|| { tail -20 $(FAULT_DIR)/build_$(1).log; exit 1; }
 	@grep -vE '^(OpenROAD|Features|This program|Components|\[INFO)' $(FAULT_DIR)/build_$(1).log
 endef
@@ -98,7 +98,7 @@ check-targets-fault-port_mean: $(FAULT_DIR)/top_clean.log
 check-targets-fault-clock_slew: $(FAULT_DIR)/top_clean.log
 	@mkdir -p $(FAULT_DIR)
 	@CHECK_SDC=constraints/bfe_top_func.sdc FAULT_SDC=$(FAULT_DIR)/slew_limit.sdc $(OPENROAD) \
-		tests/check_targets_slew_limit.tcl | grep '^wrote'
+		tests/cases/check_targets_slew_limit.tcl | grep '^wrote'
 	$(call expect_fault,clock_slew,top,$(TARGETS_TOP_DB),$(TARGETS_TOP_SPEF),CHECK_SDC=$(FAULT_DIR)/slew_limit.sdc,^  [0-9]+ clock tree pins over 20)
 
 check-targets-fault: $(addprefix check-targets-fault-,$(TARGETS_FAULTS))

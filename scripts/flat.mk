@@ -37,7 +37,7 @@ flat-timing: | $(LIB_STAMP)
 # One copy reads a SPEF cut in half at a net boundary, and the session must refuse it on that copy's nets.
 flat-timing-fault: | $(LIB_STAMP)
 	@mkdir -p $(FLAT_DIR)/fault
-	@$(PYTHON) tests/flat_cut_spef.py $(PART_SPEF) $(FLAT_DIR)/fault/cut.spef
+	@$(PYTHON) tests/cases/flat_cut_spef.py $(PART_SPEF) $(FLAT_DIR)/fault/cut.spef
 	@if $(call flat_session,func,slow,$(FLAT_DIR)/fault,PART_SPEF_$(FLAT_CUT_COPY)=$(FLAT_DIR)/fault/cut.spef); then \
 		echo "flat timing passed a cut SPEF on $(FLAT_CUT_COPY)"; exit 1; fi
 	@grep -E '^FAIL flat_func_slow: parasitics: .*$(FLAT_CUT_COPY)/' $(FLAT_DIR)/fault/flat_func_slow.log \

@@ -24,9 +24,7 @@ fourstate-fault:
 	@rm -rf $(FOURSTATE_FAULT)
 	@mkdir -p $(FOURSTATE_FAULT)
 	@cp -r rtl $(FOURSTATE_FAULT)/rtl
-	@sed -i "s/due <= '0;/due <= due;/" $(FOURSTATE_FAULT)/rtl/bfe_readback_merge.sv
-	@if cmp -s rtl/bfe_readback_merge.sv $(FOURSTATE_FAULT)/rtl/bfe_readback_merge.sv; then \
-		echo "the reset of due was not found"; exit 1; fi
+	@patch -s -p1 -d $(FOURSTATE_FAULT) < tests/cases/fourstate_due_reset.patch
 	@for variant in rtl model; do \
 		echo "four-state run of the $$variant without the reset of due"; \
 		if $(FOURSTATE_RUN) $$variant $(FOURSTATE_FAULT)/rtl $(FOURSTATE_FAULT)/$$variant \
