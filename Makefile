@@ -6,9 +6,12 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := build/lib/asap7
-OPENROAD := openroad -exit -no_init -threads 4
-YOSYS := yosys
 PYTHON := python3
+
+# Every tool run is logged with its target, wall time and peak memory in build/stages.tsv.
+TIMED = $(PYTHON) scripts/timed.py
+OPENROAD = $(TIMED) $@ openroad -exit -no_init -threads 4
+YOSYS = $(TIMED) $@ yosys
 
 # Yosys's ABC hangs on a long TMPDIR, and OpenROAD draws its pictures off screen.
 export TMPDIR := /tmp
@@ -27,7 +30,8 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 FLOW_COMMON := flow/common/setup.tcl flow/common/constraints.tcl flow/part/config.tcl constraints/bfe_part_func.sdc
 
 .PHONY: all synth floorplan place cts grt route eco final gds views scan-shift scan-shift-fault report-place check-floorplan check-floorplan-fault early ci-flow check-netlist check-netlist-fault ci \
-	ci-bench ci-mutants signoff signoff-part signoff-top clean-part FORCE
+	ci-bench ci-mutants signoff signoff-part signoff-top signoff-revb signoff-revb-top part-build top-build \
+	revb-build revb-top-build own-checks handoff clean-part FORCE
 all: report-place
 
 # CONTENT STAMPS
@@ -150,7 +154,7 @@ $(PART_DIR)/6_final.gds: $(PART_DIR)/hash/gds
 	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(PART_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(KLAYOUT_TECH)
 	@echo "klayout def2stream.py"
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(PART) -rd in_def=$(PART_DIR)/6_final.def \
+	@GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) $@ klayout -zz -rd design_name=$(PART) -rd in_def=$(PART_DIR)/6_final.def \
 		-rd in_files="$(PART_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(PART_DIR)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(PART_DIR)/logs/6_gds.log; exit 1; }
@@ -204,7 +208,7 @@ check-floorplan: $(PART_DIR)/3_place.odb
 # next way dropped onto it.
 check-floorplan-fault: $(PART_DIR)/3_place.odb
 	@mkdir -p $(PART_DIR)/test
-	@BUILD_DIR=$(PART_DIR) $(OPENROAD) tests/turn_macro.tcl > $(PART_DIR)/logs/turn_macro.log 2>&1 \
+	@BUILD_DIR=$(PART_DIR) $(OPENROAD) tests/cases/turn_macro.tcl > $(PART_DIR)/logs/turn_macro.log 2>&1 \
 		|| { tail -20 $(PART_DIR)/logs/turn_macro.log; exit 1; }
 	@if CHECK_DB=$(PART_DIR)/test/turned_macro.odb $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(PART_DIR)/logs/check_turned_macro.log 2>&1; then \
@@ -224,7 +228,7 @@ scan-shift: $(SCAN_NETLIST)
 	@tail -10 $(PART_DIR)/logs/scan_shift.log | grep -E '^(chain|SCAN)'
 
 scan-shift-fault: $(SCAN_NETLIST)
-	@$(PYTHON) tests/break_chain.py $< $(PART_DIR)/reports/scan_chains.txt 3 $(PART_DIR)/test/broken_chain.v
+	@$(PYTHON) tests/cases/break_chain.py $< $(PART_DIR)/reports/scan_chains.txt 3 $(PART_DIR)/test/broken_chain.v
 	@if tests/scan_shift.sh $(PART_DIR)/test/broken_chain.v $(SCAN_LENGTHS) $(PART_DIR)/test/shift_broken \
 		> $(PART_DIR)/logs/scan_shift_broken.log 2>&1; then echo "the shift test passed a cut chain"; exit 1; fi
 	@grep -E '^(chain 3|SCAN)' $(PART_DIR)/logs/scan_shift_broken.log
@@ -257,7 +261,7 @@ check-netlist: $(PART_DIR)/1_synth.odb
 
 check-netlist-fault: $(PART_DIR)/1_synth.odb
 	@mkdir -p $(PART_DIR)/test
-	@CHECK_DB=$< FAULT_DB=$(PART_DIR)/test/folded_reserved.odb $(OPENROAD) tests/fold_reserved_flop.tcl \
+	@CHECK_DB=$< FAULT_DB=$(PART_DIR)/test/folded_reserved.odb $(OPENROAD) tests/cases/fold_reserved_flop.tcl \
 		> $(PART_DIR)/logs/fold_reserved.log 2>&1 || { tail -20 $(PART_DIR)/logs/fold_reserved.log; exit 1; }
 	@if CHECK_DB=$(PART_DIR)/test/folded_reserved.odb BUILD_DIR=$(PART_DIR) $(OPENROAD) scripts/check_netlist.tcl \
 		> $(PART_DIR)/logs/check_folded_reserved.log 2>&1; then \
@@ -266,17 +270,101 @@ check-netlist-fault: $(PART_DIR)/1_synth.odb
 	@echo "check_netlist refused the folded reserved register"
 
 # SIGN-OFF
-# Every level from its sources to GDS, then the sign-off command and our own checks. The top reads views of
-# the partition's final database.
-signoff: signoff-part signoff-top signoff-revb signoff-revb-top
+# make signoff builds both levels of both revisions from their sources, runs the sign-off command on each and
+# our own checks, and collects the hand-off. Under make -j the partition's sign-off and revision B of the
+# partition run beside the top's build. A top sign-off holds about 28 GB, so the two run one after the other,
+# and only once the top's last router has finished. Each sign-off that passes leaves NAME.pass, stamped by
+# the content of what it reads, so a second invocation goes on where the first stopped.
+# make signoff SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_DIR := build/signoff
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+SIGNOFF_SOURCES = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh constraints/*.sdc designs/*.json)) \
+	signoff/pending
 
-signoff-part: gds views scan-shift scan-shift-fault check-netlist check-netlist-fault check-floorplan
-	signoff run signoff/$(PART).toml --out build/signoff/$(PART)
+# folder, configuration
+define run_signoff
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $@
+	@echo "signoff run signoff/$(2).toml $(SIGNOFF_FLAGS)"
+	@-$(TIMED) $@ signoff run signoff/$(2).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
+		> $(SIGNOFF_DIR)/$(1).log 2>&1
+	@grep -E '^[A-Z/]+ ' $(SIGNOFF_DIR)/$(1).log
+	@tail -1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS' || { echo "signoff/$(2).toml is not signed off"; exit 1; }
+	@touch $@
+endef
 
-signoff-top: signoff-part
+# BUILDS
+# Each branch is made by a make of its own, since the top and revision B read the partition's files as they
+# lie and name none of its stages.
+part-build: gds views scan-shift scan-shift-fault check-netlist check-netlist-fault check-floorplan \
+	check-floorplan-fault
+
+top-build: views
 	$(MAKE) top-gds top-views
-	signoff run signoff/bfe_top.toml --out build/signoff/bfe_top
-	$(MAKE) check-targets-part check-targets-top check-targets-fault flat-timing flat-timing-fault fourstate fourstate-fault
+
+revb-build: gds views
+	$(MAKE) revb-gds revb-views revb-scan revb-scan-fault check-revb-clock check-revb-clock-fault
+
+revb-top-build: top-build revb-build
+	$(MAKE) revb-top-db revb-top-gds revb-top-views
+
+# SIGN-OFF RUNS
+$(SIGNOFF_DIR)/hash/bfe_part: part-build FORCE
+	$(call stamp,signoff/bfe_part.toml signoff/bfe_part.limits.toml $(SIGNOFF_SOURCES) $(PART_DIR)/1_synth.v \
+		$(PART_DIR)/6_final.odb $(PART_DIR)/$(PART).gds,$(SIGNOFF_FLAGS))
+
+$(SIGNOFF_DIR)/bfe_part.pass: $(SIGNOFF_DIR)/hash/bfe_part
+	$(call run_signoff,bfe_part,bfe_part)
+
+$(SIGNOFF_DIR)/hash/revb: revb-build FORCE
+	$(call stamp,signoff/bfe_part_revb.toml signoff/bfe_part.limits.toml $(SIGNOFF_SOURCES) \
+		$(REVB_DIR)/rtl/.patched $(REVB_PART_DIR)/1_synth.v $(REVB_PART_DIR)/6_final.odb $(PART_DIR)/6_final.odb \
+		$(REVB_PART_DIR)/$(PART).gds,$(SIGNOFF_FLAGS))
+
+$(SIGNOFF_DIR)/revb.pass: $(SIGNOFF_DIR)/hash/revb
+	$(call run_signoff,revb,bfe_part_revb)
+
+TOP_SIGNOFF_COMMON := signoff/bfe_top.limits.toml signoff/bfe_top.common.toml $(SIGNOFF_SOURCES) $(TOP_DIR)/1_synth.v
+
+$(SIGNOFF_DIR)/hash/bfe_top: top-build FORCE
+	$(call stamp,signoff/bfe_top.toml $(TOP_SIGNOFF_COMMON) $(TOP_DIR)/6_final.odb $(TOP_DIR)/$(TOP).gds \
+		$(foreach view,.lef .gds _slow.lib _typical.lib _fast.lib,$(PART_DIR)/$(PART)$(view)),$(SIGNOFF_FLAGS))
+
+$(SIGNOFF_DIR)/bfe_top.pass: $(SIGNOFF_DIR)/hash/bfe_top $(SIGNOFF_DIR)/bfe_part.pass
+	$(call run_signoff,bfe_top,bfe_top)
+
+$(SIGNOFF_DIR)/hash/bfe_top_revb: revb-top-build FORCE
+	$(call stamp,signoff/bfe_top_revb.toml $(TOP_SIGNOFF_COMMON) $(REVB_TOP_DIR)/6_final.odb \
+		$(REVB_TOP_DIR)/$(TOP).gds $(TOP_DIR)/6_final.odb \
+		$(foreach view,.lef .gds _slow.lib _typical.lib _fast.lib,$(REVB_PART_DIR)/$(PART)$(view)),$(SIGNOFF_FLAGS))
+
+$(SIGNOFF_DIR)/bfe_top_revb.pass: $(SIGNOFF_DIR)/hash/bfe_top_revb $(SIGNOFF_DIR)/revb.pass | $(SIGNOFF_DIR)/bfe_top.pass
+	$(call run_signoff,bfe_top_revb,bfe_top_revb)
+
+signoff-part: $(SIGNOFF_DIR)/bfe_part.pass
+signoff-revb: $(SIGNOFF_DIR)/revb.pass
+signoff-top: $(SIGNOFF_DIR)/bfe_top.pass
+signoff-revb-top: $(SIGNOFF_DIR)/bfe_top_revb.pass
+
+# OWN CHECKS
+# Flat timing of revision B reads its own netlists and parasitics, in a folder of its own.
+own-checks: top-build revb-top-build
+	$(MAKE) check-targets-part check-targets-top check-targets-fault fourstate fourstate-fault \
+		top-scan-shift top-scan-shift-fault
+	$(MAKE) flat-timing flat-timing-fault
+	$(MAKE) flat-timing FLAT_DIR=build/flat_revb TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v \
+		TOP_SPEF=$(REVB_TOP_DIR)/6_final.spef PART_NETLIST=$(REVB_PART_DIR)/6_final.v \
+		PART_SPEF=$(REVB_PART_DIR)/6_final.spef
+
+signoff: signoff-part signoff-revb signoff-top signoff-revb-top own-checks
+	$(MAKE) handoff
+
+# HAND-OFF
+# Both revisions at both levels, from the files that their sign-off passed, with a manifest.
+handoff:
+	@rm -rf build/handoff
+	@$(TIMED) $@ $(PYTHON) scripts/handoff.py --out build/handoff
 
 clean-part:
 	rm -rf $(PART_DIR)
@@ -288,3 +376,4 @@ include tests/fourstate/fourstate.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include eco/revb/revb.mk
+include scripts/eco_clock.mk

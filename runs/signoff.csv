@@ -18,6 +18,7 @@ bfe_part_revb,bench_latency_cycles,14
 bfe_part_revb,cell_area_um2,3186.33
 bfe_part_revb,core_area_um2,17548.4
 bfe_part_revb,die_area_um2,18148.6
+bfe_part_revb,eco_cells_changed,109
 bfe_part_revb,excepted_endpoints,0
 bfe_part_revb,exceptions,2
 bfe_part_revb,hold_slack_ns,0.003795

@@ -87,3 +87,10 @@ da_forward[7:0], set_used[1:0] and u_result.fallback_q, and _23048__4110 is the 
 revision's fallback flag low. The patch left all of them without loads and removed them. place3639 buffers \
 valid[6], the DA phase, into the set select. The repair round upsized it from BUFx2 to BUFx4f, and \
 legalisation moved it."""
+
+# ECO SIZE
+# The ECO's own bound on the change, counted against the base partition's final database
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 200

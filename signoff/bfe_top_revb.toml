@@ -18,13 +18,22 @@ lib = { slow = "build/bfe_part_revb/bfe_part_slow.lib", typical = "build/bfe_par
 report = "build/signoff/revb/report.json"
 
 # BUILT FILES
-# The top's RTL and routed database are those of the base revision; only the partition's GDS and views
-# change (eco/revb/revb.mk, "TOP").
+# The top's RTL and netlist are those of the base revision. Its database is the base top's final DEF read
+# back onto the revision B partition's abstract (eco/revb/revb.mk, "TOP").
 [files]
 synth = "build/bfe_top/1_synth.v"
-odb = "build/bfe_top/6_final.odb"
+odb = "build/bfe_top_revb/6_final.odb"
 gds = "build/bfe_top_revb/bfe_top.gds"
 
 # ECO
-# No [frozen] section: the top's database is the base revision's file itself, which sign-off refuses as its
-# own start ("frozen.start is the final layout itself", run top-17).
+# Revision B changes only the inside of bfe_part, whose abstract stays the same to the byte. Nothing of the
+# top may change: no cell is added, removed, resized or moved, and no wire, via or fill shape on any layer.
+[frozen]
+start = "build/bfe_top/6_final.odb"
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7",
+    "V8", "V9", "Pad"]
+reason = """Revision B is an ECO inside the partition (doc/plan.rst, "Revision B"). The revision B partition \
+keeps the base partition's abstract, its pins, blockages and outline, so the top keeps its ports, netlist, \
+placement, clock tree and every wire of the base revision, and only the partition's GDS and timing views \
+change."""

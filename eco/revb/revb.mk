@@ -9,8 +9,8 @@ REVB_PATCH := eco/revb/rtl.patch
 REVB_BASE_DB := $(PART_DIR)/6_final.odb
 REVB_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(REVB_JSON)"))["files"]))')
 
-.PHONY: revb-rtl revb-synth revb-eco revb-gds revb-views revb-scan revb-scan-fault signoff-revb revb-top-gds \
-	revb-top-views signoff-revb-top
+.PHONY: revb-rtl revb-synth revb-eco revb-gds revb-views revb-scan revb-scan-fault revb-top-gds revb-top-db \
+	revb-top-views
 
 define run_revb
 	@mkdir -p $(3)/reports $(3)/logs
@@ -97,7 +97,7 @@ $(REVB_PART_DIR)/6_final.gds: $(REVB_PART_DIR)/hash/gds
 	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(PART_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(REVB_KLAYOUT_TECH)
 	@echo "klayout def2stream.py ($(REVB_PART_DIR))"
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(PART) -rd in_def=$(REVB_PART_DIR)/6_final.def \
+	@GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) $@ klayout -zz -rd design_name=$(PART) -rd in_def=$(REVB_PART_DIR)/6_final.def \
 		-rd in_files="$(PART_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(REVB_KLAYOUT_TECH) \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(REVB_PART_DIR)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(REVB_PART_DIR)/logs/6_gds.log; exit 1; }
@@ -133,10 +133,6 @@ $(REVB_PART_DIR)/$(PART).v $(REVB_PART_DIR)/$(PART).spef $(REVB_PART_DIR)/$(PART
 
 revb-views: $(foreach view,_slow.lib _typical.lib _fast.lib .lef .v .spef .sdc,$(REVB_PART_DIR)/$(PART)$(view))
 
-# SIGN-OFF
-signoff-revb: revb-gds revb-views revb-scan revb-scan-fault
-	signoff run signoff/bfe_part_revb.toml --out build/signoff/revb
-
 # SCAN
 # The chains are traced through the final database, and a random stream is shifted through each of them in
 # the final netlist. A copy with the new register's scan input cut must be refused by the trace, and its
@@ -155,7 +151,7 @@ revb-scan: $(REVB_LENGTHS) $(REVB_PART_DIR)/6_final.v
 revb-scan-fault: $(REVB_PART_DIR)/6_final.odb $(REVB_LENGTHS)
 	@mkdir -p $(REVB_PART_DIR)/test
 	@REVB_DB=$< REVB_CUT_DB=$(REVB_PART_DIR)/test/cut_chain.odb REVB_CUT_NETLIST=$(REVB_PART_DIR)/test/cut_chain.v \
-		$(OPENROAD) eco/revb/cut_chain.tcl > $(REVB_PART_DIR)/logs/cut_chain.log 2>&1 \
+		$(OPENROAD) tests/cases/revb_cut_chain.tcl > $(REVB_PART_DIR)/logs/cut_chain.log 2>&1 \
 		|| { tail -5 $(REVB_PART_DIR)/logs/cut_chain.log; exit 1; }
 	@if REVB_DB=$(REVB_PART_DIR)/test/cut_chain.odb REVB_LENGTHS=$(REVB_PART_DIR)/test/cut_lengths.txt \
 		$(OPENROAD) eco/revb/scan_lengths.tcl > $(REVB_PART_DIR)/logs/cut_lengths.log 2>&1; then \
@@ -169,29 +165,45 @@ revb-scan-fault: $(REVB_PART_DIR)/6_final.odb $(REVB_LENGTHS)
 
 # TOP
 # The revision B partition keeps the signed-off partition's abstract (its LEF is the same to the byte), so
-# the top keeps its routed database. Revision B of the top is that database streamed with the revision B
-# partition's GDS, its views written with the revision B partition's views, and its own sign-off. It reads
-# build/bfe_top as it lies, like the partition's ECO reads build/bfe_part.
+# the top keeps its placement and wires. Its own database is the base top's final DEF read back onto the
+# revision B abstract (eco/revb/top.tcl), and its GDS and views are made from that database with the revision
+# B partition's. It reads build/bfe_top as it lies, like the partition's ECO reads build/bfe_part.
 REVB_TOP_DIR := build/bfe_top_revb
 
-$(REVB_TOP_DIR)/hash/gds: FORCE
-	$(call stamp,$(TOP_DIR)/6_final.def $(REVB_PART_DIR)/$(PART).gds $(PLATFORM_DIR)/KLayout/asap7.lyt)
+$(REVB_TOP_DIR)/hash/db: FORCE
+	$(call stamp,$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(REVB_PART_DIR)/$(PART).lef \
+		$(foreach corner,slow fast,$(REVB_PART_DIR)/$(PART)_$(corner).lib) eco/revb/top.tcl \
+		flow/common/summary.tcl $(TOP_COMMON))
 
-$(REVB_TOP_DIR)/$(TOP).gds: $(REVB_TOP_DIR)/hash/gds
+$(REVB_TOP_DIR)/6_final.odb: $(REVB_TOP_DIR)/hash/db | $(LIB_STAMP)
 	@cmp -s $(PART_VIEWS)/$(PART).lef $(REVB_PART_DIR)/$(PART).lef \
 		|| { echo "the revision B partition's abstract differs from the one the top was routed with"; exit 1; }
-	$(call stream_top,$(REVB_PART_DIR)/$(PART).gds,$(REVB_TOP_DIR))
+	@mkdir -p $(REVB_TOP_DIR)/reports $(REVB_TOP_DIR)/logs
+	@echo "openroad eco/revb/top.tcl ($(REVB_TOP_DIR))"
+	@BUILD_DIR=$(REVB_TOP_DIR) VIEWS_DIR=$(REVB_PART_DIR) REVB_TOP_BASE=$(TOP_DIR) $(OPENROAD) eco/revb/top.tcl \
+		> $(REVB_TOP_DIR)/logs/6_final.log 2>&1 || { tail -30 $(REVB_TOP_DIR)/logs/6_final.log; exit 1; }
+
+$(REVB_TOP_DIR)/6_final.def $(REVB_TOP_DIR)/6_final.v $(REVB_TOP_DIR)/6_final.spef \
+	$(REVB_TOP_DIR)/6_final.sdc: $(REVB_TOP_DIR)/6_final.odb
+
+revb-top-db: $(REVB_TOP_DIR)/6_final.odb
+
+$(REVB_TOP_DIR)/hash/gds: $(REVB_TOP_DIR)/6_final.odb FORCE
+	$(call stamp,$(REVB_TOP_DIR)/6_final.def $(REVB_PART_DIR)/$(PART).gds $(PLATFORM_DIR)/KLayout/asap7.lyt)
+
+$(REVB_TOP_DIR)/$(TOP).gds: $(REVB_TOP_DIR)/hash/gds
+	$(call stream_top,$(REVB_PART_DIR)/$(PART).gds,$(REVB_TOP_DIR),$(REVB_PART_DIR)/$(PART).lef)
 
 define run_revb_top_views
 	@mkdir -p $(REVB_TOP_DIR)/logs
 	@echo "openroad flow/top/views.tcl ($(1), $(REVB_TOP_DIR))"
-	@BUILD_DIR=$(TOP_DIR) OUT_DIR=$(REVB_TOP_DIR) VIEWS_DIR=$(REVB_PART_DIR) CORNER=$(1) $(OPENROAD) \
+	@BUILD_DIR=$(REVB_TOP_DIR) VIEWS_DIR=$(REVB_PART_DIR) CORNER=$(1) $(OPENROAD) \
 		flow/top/views.tcl > $(REVB_TOP_DIR)/logs/7_views_$(1).log 2>&1 \
 		|| { tail -30 $(REVB_TOP_DIR)/logs/7_views_$(1).log; exit 1; }
 endef
 
-$(REVB_TOP_DIR)/hash/views: FORCE
-	$(call stamp,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef flow/top/views.tcl \
+$(REVB_TOP_DIR)/hash/views: $(REVB_TOP_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(REVB_TOP_DIR)/6_final.spef flow/top/views.tcl \
 		$(foreach corner,slow typical fast,$(REVB_PART_DIR)/$(PART)_$(corner).lib))
 
 $(REVB_TOP_DIR)/$(TOP)_slow.lib $(REVB_TOP_DIR)/$(TOP).lef &: $(REVB_TOP_DIR)/hash/views | $(LIB_STAMP)
@@ -204,10 +216,7 @@ $(REVB_TOP_DIR)/$(TOP)_fast.lib: $(REVB_TOP_DIR)/hash/views | $(LIB_STAMP)
 	$(call run_revb_top_views,fast)
 
 $(REVB_TOP_DIR)/$(TOP).v $(REVB_TOP_DIR)/$(TOP).spef $(REVB_TOP_DIR)/$(TOP).sdc: $(REVB_TOP_DIR)/$(TOP).%: $(REVB_TOP_DIR)/hash/views
-	cp $(TOP_DIR)/6_final.$* $@
+	cp $(REVB_TOP_DIR)/6_final.$* $@
 
 revb-top-gds: $(REVB_TOP_DIR)/$(TOP).gds
 revb-top-views: $(foreach view,_slow.lib _typical.lib _fast.lib .lef .v .spef .sdc,$(REVB_TOP_DIR)/$(TOP)$(view))
-
-signoff-revb-top: revb-top-gds revb-top-views
-	signoff run signoff/bfe_top_revb.toml --out build/signoff/bfe_top_revb

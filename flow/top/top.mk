@@ -152,27 +152,28 @@ top-final: $(TOP_DIR)/6_final.odb
 # The partition's own GDS is merged in by name, with the same run-time .lyt as the partition's stream. The
 # partition abstract must be the one that the top was routed with.
 PART_GDS ?= $(PART_DIR)/$(PART).gds
-TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_VIEWS)/bfe_part.lef
+TOP_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 $(TOP_DIR)/hash/gds: $(TOP_DIR)/6_final.odb FORCE
 	$(call stamp,$(TOP_DIR)/6_final.def $(PART_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt)
 
-# $(1) is the partition's GDS, $(2) the folder of the run-time .lyt and the log.
+# $(1) is the partition's GDS, $(2) the folder of the top's DEF, the run-time .lyt and the log, $(3) the
+# partition's abstract.
 define stream_top
 	@test -f $(1) || { echo "$(1) is missing"; exit 1; }
 	@mkdir -p $(2)/logs
-	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_CELL_LEFS) $(3),<lef-files>$(abspath $(lef))</lef-files>)|' \
 		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(2)/klayout.lyt
 	@echo "klayout def2stream.py ($(TOP), $(1))"
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/6_final.def \
+	@GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) $@ klayout -zz -rd design_name=$(TOP) -rd in_def=$(2)/6_final.def \
 		-rd in_files="$(PART_CELL_GDS) $(1)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(2)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(2)/logs/6_gds.log; exit 1; }
 endef
 
 $(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/hash/gds
-	$(call stream_top,$(PART_GDS),$(TOP_DIR))
+	$(call stream_top,$(PART_GDS),$(TOP_DIR),$(PART_VIEWS)/bfe_part.lef)
 
 top-gds: $(TOP_DIR)/$(TOP).gds
 

@@ -1,8 +1,6 @@
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $::env(LIB_DIR)
 set build_dir $::env(BUILD_DIR)
-# Revision B writes its views into a folder of its own, from the same database with its partition's views.
-set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : $build_dir}]
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(CORNER)
 
@@ -32,9 +30,9 @@ set_propagated_clock [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins {u_part*/res_data[44] u_part*/res_data[45] u_part*/res_data[46]}]
 
-write_timing_model -library_name bfe_top_$corner -cell_name bfe_top $out_dir/bfe_top_$corner.lib
+write_timing_model -library_name bfe_top_$corner -cell_name bfe_top $build_dir/bfe_top_$corner.lib
 
 # ABSTRACT
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/bfe_top.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/bfe_top.lef
 }
