@@ -352,6 +352,8 @@ signoff-revb-top: $(SIGNOFF_DIR)/bfe_top_revb.pass
 own-checks: top-build revb-top-build
 	$(MAKE) check-targets-part check-targets-top check-targets-fault fourstate fourstate-fault \
 		top-scan-shift top-scan-shift-fault
+	$(MAKE) top-scan-shift SCAN_TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v SCAN_PART_DIR=$(REVB_PART_DIR) \
+		SCAN_TOP_DIR=build/checks/scan_top_revb
 	$(MAKE) flat-timing flat-timing-fault
 	$(MAKE) flat-timing FLAT_DIR=build/flat_revb TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v \
 		TOP_SPEF=$(REVB_TOP_DIR)/6_final.spef PART_NETLIST=$(REVB_PART_DIR)/6_final.v \
@@ -377,3 +379,4 @@ include scripts/checks.mk
 include scripts/flat.mk
 include eco/revb/revb.mk
 include scripts/eco_clock.mk
+include tests/scan_top.mk

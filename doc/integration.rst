@@ -83,14 +83,14 @@ sign-off command measures it: the mean clock arrival at every register of the
 block is the reference, and each port register must lie within 5% of the
 period (47.05 ps) of it.
 
-=====================  =====================  ===========================
-Port                   Budget inside          Mode
-=====================  =====================  ===========================
-``p*_desc_*`` in       380 ps after the edge  ``func``
-``p*_res_*`` out       420 ps before the edge ``func``
-``scan_in*``,          3.0 ns                 ``shift`` (100 MHz)
-``scan_out*``
-=====================  =====================  ===========================
+=======================  ==========================  ====================
+Port                     Delay outside the block     Mode
+=======================  ==========================  ====================
+``p*_desc_*``, input     0 to 380 ps after the edge  ``func``
+``p*_res_*``, output     420 ps before the edge      ``func``
+``scan_in*``, input      up to 3.0 ns                ``shift`` (100 MHz)
+``scan_out*``, output    3.0 ns before the edge      ``shift`` (100 MHz)
+=======================  ==========================  ====================
 
 Clock insertion delay from the ``clk`` pin, run top-17:
 
@@ -140,12 +140,12 @@ since their drops add: 1% to the partition and 2% to the top. Power is
 taken from the testbench's sustained workload, with each 256x128 SRAM at
 1.4 mW and each 256x64 at 0.9 mW.
 
-===========  ========  ==========  ==========  =======  ============
-Level        Power     VDD drop    VSS drop    Limit    Run
-===========  ========  ==========  ==========  =======  ============
-``bfe_part`` 49.3 mW   0.60%       0.65%       1%       part-09
-``bfe_top``  419.6 mW  1.08%       1.16%       2%       top-17
-===========  ========  ==========  ==========  =======  ============
+============  ========  ========  ========  =====  =======
+Level         Power     VDD drop  VSS drop  Limit  Run
+============  ========  ========  ========  =====  =======
+``bfe_part``  49.3 mW   0.60%     0.65%     1%     part-09
+``bfe_top``   419.6 mW  1.08%     1.16%     2%     top-17
+============  ========  ========  ========  =====  =======
 
 The top's figure holds the eight partitions' power (394.7 mW of it). The
 drops were computed with 140 bumps, 70 on each rail, one on the M9 strap of
@@ -159,11 +159,27 @@ Scan
 
 The block has 16 scan chains, ``scan_in[c]`` to ``scan_out[c]`` for c from 0
 to 15, shifted in mode ``shift`` at 100 MHz with ``scan_en`` at 1.
-``scan_en`` must be 0 in mode ``func``. Chain 2p+h enters partition p,
-passes through four of its eight chains, and ends on the top's own
-registers of that pipe. Every scan register is an SDFH flip-flop with only an
-inverted output, so a chain inverts its data an odd or even number of times.
-Chain lengths and the shift test are given in the table below.
+``scan_en`` must be 0 in mode ``func``, and ``rst_n`` may stay low during
+shift, since no scan flip-flop has a reset. Chain 2p+h enters partition p,
+passes through its chains 4h to 4h+3, and then through the top's own
+registers of that pipe to ``scan_out[2p+h]``. Every scan register is an SDFH
+flip-flop with an inverted output, so a chain of odd length returns its data
+inverted.
+
+===========  =============================  =============  ==============
+Chains       Partition registers            Top registers  Length
+===========  =============================  =============  ==============
+2p (even)    1,622 (1,623 in revision B)    270 or 271     1,892 or 1,893
+2p+1 (odd)   1,623                          270 or 271     1,893 or 1,894
+===========  =============================  =============  ==============
+
+Revision B adds one register to each even chain. The exact length of each
+chain is written by ``make top-scan-shift`` into
+build/checks/scan_top/scan_chains.txt. That target shifts a random stream
+through all 16 chains of the final netlists in Icarus and checks every bit at
+``scan_out`` (run top-17: 0 wrong bits in 16 chains, and the same for
+revision B in build/checks/scan_top_revb/), and ``make top-scan-shift-fault``
+shows it refusing a netlist with chain 11 cut.
 
 Revision B
 ----------

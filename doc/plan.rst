@@ -293,19 +293,26 @@ netlist already carries its inputs: the base result reports the selected next
 hop's down bit and the ECT slot's failover bit, and the reserved result bit
 keeps its output register at both levels, with its input tied low. The ECO
 adds and moves at most 200 cells of the partition master, with unchanged cells
-locked during its placement, and its two new flip-flops join existing clock
-leaves and scan chains. The floorplan, macros, pins, clock tree and top stay
-as they are.
+locked during its placement, a bound that ``signoff/bfe_part_revb.toml`` holds
+as its own goal (``eco_cells_changed``, the sum of ``cells_added`` and
+``cells_moved``). Its one new flip-flop, the fallback register, joins an
+existing clock leaf and scan chain. ``make check-revb-clock`` checks the first
+against the base database (``scripts/check_eco_clock.tcl``), and
+``make revb-scan`` the second. The floorplan, macros, pins, clock tree and top
+stay as they are.
 
 The revision B partition's abstract is the same file as the base one, byte for
-byte, so the top keeps its routed database. Revision B of the top is that
-database streamed with the revision B partition's GDS (``make revb-top-gds``,
-which refuses an abstract that differs), its views written on the revision B
-partition's views (``make revb-top-views``, into build/bfe_top_revb/), and its
-own sign-off configuration, ``signoff/bfe_top_revb.toml``, whose RTL is the
-patched copy of every level and whose bench runs every test with
-``+revision_b``. Its ``levels`` check reads the revision B partition's own
-sign-off run.
+byte, so the top keeps its placement and wires. Revision B of the top has a
+database of its own, the base top's final DEF read back onto the revision B
+abstract (``make revb-top-db``, ``eco/revb/top.tcl``, which refuses an
+abstract that differs), and its GDS and views are made from it with the
+revision B partition's (``make revb-top-gds revb-top-views``, into
+build/bfe_top_revb/). Its sign-off configuration, ``signoff/bfe_top_revb.toml``,
+takes the patched RTL of every level, runs every test of the bench with
+``+revision_b``, reads the revision B partition's own sign-off run in its
+``levels`` check, and holds the whole top frozen against the base top's final
+database: ports, netlist, pins and their order, outline, placement, clock tree
+and every metal and via layer.
 
 Surviving mutants
 -----------------
