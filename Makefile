@@ -278,16 +278,17 @@ check-netlist-fault: $(PART_DIR)/1_synth.odb
 # make signoff SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 8
+PART_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 8
 SIGNOFF_SOURCES = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh constraints/*.sdc designs/*.json)) \
 	signoff/pending
 
-# folder, configuration
+# folder, configuration, jobs
 define run_signoff
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $@
 	@echo "signoff run signoff/$(2).toml $(SIGNOFF_FLAGS)"
-	@-$(TIMED) $@ signoff run signoff/$(2).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
+	@-$(TIMED) $@ signoff run signoff/$(2).toml $(SIGNOFF_FLAGS) -j $(3) --out $(SIGNOFF_DIR)/$(1) \
 		> $(SIGNOFF_DIR)/$(1).log 2>&1
 	@grep -E '^[A-Z/]+ ' $(SIGNOFF_DIR)/$(1).log
 	@tail -1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS' || { echo "signoff/$(2).toml is not signed off"; exit 1; }
@@ -315,7 +316,7 @@ $(SIGNOFF_DIR)/hash/bfe_part: part-build FORCE
 		$(PART_DIR)/6_final.odb $(PART_DIR)/$(PART).gds,$(SIGNOFF_FLAGS))
 
 $(SIGNOFF_DIR)/bfe_part.pass: $(SIGNOFF_DIR)/hash/bfe_part
-	$(call run_signoff,bfe_part,bfe_part)
+	$(call run_signoff,bfe_part,bfe_part,$(PART_SIGNOFF_JOBS))
 
 $(SIGNOFF_DIR)/hash/revb: revb-build FORCE
 	$(call stamp,signoff/bfe_part_revb.toml signoff/bfe_part.limits.toml $(SIGNOFF_SOURCES) \
@@ -323,7 +324,7 @@ $(SIGNOFF_DIR)/hash/revb: revb-build FORCE
 		$(REVB_PART_DIR)/$(PART).gds,$(SIGNOFF_FLAGS))
 
 $(SIGNOFF_DIR)/revb.pass: $(SIGNOFF_DIR)/hash/revb
-	$(call run_signoff,revb,bfe_part_revb)
+	$(call run_signoff,revb,bfe_part_revb,$(PART_SIGNOFF_JOBS))
 
 TOP_SIGNOFF_COMMON := signoff/bfe_top.limits.toml signoff/bfe_top.common.toml $(SIGNOFF_SOURCES) $(TOP_DIR)/1_synth.v
 
@@ -332,7 +333,7 @@ $(SIGNOFF_DIR)/hash/bfe_top: top-build FORCE
 		$(foreach view,.lef .gds _slow.lib _typical.lib _fast.lib,$(PART_DIR)/$(PART)$(view)),$(SIGNOFF_FLAGS))
 
 $(SIGNOFF_DIR)/bfe_top.pass: $(SIGNOFF_DIR)/hash/bfe_top $(SIGNOFF_DIR)/bfe_part.pass
-	$(call run_signoff,bfe_top,bfe_top)
+	$(call run_signoff,bfe_top,bfe_top,$(TOP_SIGNOFF_JOBS))
 
 $(SIGNOFF_DIR)/hash/bfe_top_revb: revb-top-build FORCE
 	$(call stamp,signoff/bfe_top_revb.toml $(TOP_SIGNOFF_COMMON) $(REVB_TOP_DIR)/6_final.odb \
@@ -340,7 +341,7 @@ $(SIGNOFF_DIR)/hash/bfe_top_revb: revb-top-build FORCE
 		$(foreach view,.lef .gds _slow.lib _typical.lib _fast.lib,$(REVB_PART_DIR)/$(PART)$(view)),$(SIGNOFF_FLAGS))
 
 $(SIGNOFF_DIR)/bfe_top_revb.pass: $(SIGNOFF_DIR)/hash/bfe_top_revb $(SIGNOFF_DIR)/revb.pass | $(SIGNOFF_DIR)/bfe_top.pass
-	$(call run_signoff,bfe_top_revb,bfe_top_revb)
+	$(call run_signoff,bfe_top_revb,bfe_top_revb,$(TOP_SIGNOFF_JOBS))
 
 signoff-part: $(SIGNOFF_DIR)/bfe_part.pass
 signoff-revb: $(SIGNOFF_DIR)/revb.pass
@@ -348,14 +349,15 @@ signoff-top: $(SIGNOFF_DIR)/bfe_top.pass
 signoff-revb-top: $(SIGNOFF_DIR)/bfe_top_revb.pass
 
 # OWN CHECKS
-# Flat timing of revision B reads its own netlists and parasitics, in a folder of its own.
+# One at a time, since they run beside a top sign-off. Flat timing of revision B reads its own netlists and
+# parasitics, in a folder of its own.
 own-checks: top-build revb-top-build
-	$(MAKE) check-targets-part check-targets-top check-targets-fault fourstate fourstate-fault \
+	$(MAKE) -j1 check-targets-part check-targets-top check-targets-fault fourstate fourstate-fault \
 		top-scan-shift top-scan-shift-fault
-	$(MAKE) top-scan-shift SCAN_TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v SCAN_PART_DIR=$(REVB_PART_DIR) \
+	$(MAKE) -j1 top-scan-shift SCAN_TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v SCAN_PART_DIR=$(REVB_PART_DIR) \
 		SCAN_TOP_DIR=build/checks/scan_top_revb
-	$(MAKE) flat-timing flat-timing-fault
-	$(MAKE) flat-timing FLAT_DIR=build/flat_revb TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v \
+	$(MAKE) -j1 flat-timing flat-timing-fault
+	$(MAKE) -j1 flat-timing FLAT_DIR=build/flat_revb TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v \
 		TOP_SPEF=$(REVB_TOP_DIR)/6_final.spef PART_NETLIST=$(REVB_PART_DIR)/6_final.v \
 		PART_SPEF=$(REVB_PART_DIR)/6_final.spef
 
@@ -380,3 +382,4 @@ include scripts/flat.mk
 include eco/revb/revb.mk
 include scripts/eco_clock.mk
 include tests/scan_top.mk
+include scripts/drc_window.mk
