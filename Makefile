@@ -297,14 +297,17 @@ endef
 
 # BUILDS
 # Each branch is made by a make of its own, since the top and revision B read the partition's files as they
-# lie and name none of its stages. Their syntheses need no partition file and start at once.
+# lie and name none of its stages. Their syntheses need no partition file and start at once. Their folders
+# are set in the make files included below, hence the second expansion.
+.SECONDEXPANSION:
+
 part-build: gds views scan-shift scan-shift-fault check-netlist check-netlist-fault check-floorplan \
 	check-floorplan-fault
 
-top-build: views $(TOP_DIR)/1_synth.v
+top-build: views $$(TOP_DIR)/1_synth.v
 	$(MAKE) top-gds top-views
 
-revb-build: gds views $(REVB_PART_DIR)/1_synth.v
+revb-build: gds views $$(REVB_PART_DIR)/1_synth.v
 	$(MAKE) revb-gds revb-views revb-scan revb-scan-fault check-revb-clock check-revb-clock-fault
 
 revb-top-build: top-build revb-build
