@@ -386,3 +386,4 @@ include eco/revb/revb.mk
 include scripts/eco_clock.mk
 include tests/scan_top.mk
 include scripts/drc_window.mk
+include formal/mutants/mutants.mk

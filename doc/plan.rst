@@ -327,14 +327,28 @@ only when it sampled none in the cycle before.
   register in the four I-SID ways, which then loads in every cycle. The select
   stage reads the ways only in the cycle after the read, when the register
   holds the same word, and a descriptor that reads no way makes it load zeros.
-- Mutant 96 inverts ``valid[7]`` as the load enable of ``p8_lookup``,
-  ``p8_config``, ``p8_opcode`` and ``p8_read_error``. They then load one
-  cycle early from the stage 6 registers, which hold the same descriptor for
-  at least two cycles, and the result stage reads them only while ``valid[8]``
-  is high.
+- Mutant 96 inverts ``valid[7]`` as the load enable of ``p8_config``, which
+  then loads one cycle early from ``p6_config``. The stage 6 registers hold
+  the same descriptor for at least two cycles, and the result stage reads
+  ``p8_config`` only while ``valid[8]`` is high.
 
-This is an argument from the RTL. A property check with the spacing rule as
-an assumption, run outside the repository and not rebuilt by it, proved the
-two facts it rests on and found no difference between either mutant and the
-design within 24 cycles. Without the assumption both mutants differ at cycle
-11, on back-to-back descriptors.
+We back this argument with a committed property check, ``make
+prove-mutants`` (``formal/mutants/``, outside CI). A miter runs the partition
+and a patched copy with one mutant on the same inputs, with ``scan_en`` at 0
+and ``desc_valid`` never high in two consecutive cycles. Reset, descriptors
+and writes are otherwise free. Both copies start with every flip-flop at 0.
+The mutant takes the read data of the original's macros, and the check proves
+that every macro access is the same in both copies, so no table contents are
+assumed. ABC (scorr, then pdr) proves for both mutants, without a depth
+bound, that ``res_valid``, ``res_data``, ``wr_credit`` and ``scan_out`` never
+differ after the first reset (about 4 minutes for mutant 18 and 40 seconds
+for mutant 96), and a cover run reaches a lookup result and a configuration
+answer under the same assumptions. Without the spacing rule, ``make
+prove-mutants-fault`` finds a difference for both: mutant 96 on ``res_data``
+at cycle 11, and mutant 18 in the B-MAC and ECT macro accesses at cycle 5.
+
+The proof has one limit. Registers without a reset are covered only at the
+values that traffic can reach from the all-zero start, not from any power-up
+state. A version with an arbitrary common start state did not close in 35
+minutes (2 of 14 properties proved), so that case rests on the argument
+above.

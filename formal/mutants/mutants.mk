@@ -1,0 +1,49 @@
+# MUTANT PROOFS
+# The two surviving mutants of the sign-off mutant check are compared with the partition in a miter. Each
+# mutant is a patched copy of rtl/bfe_part.sv in the build, and rtl/ is never touched.
+MUTANTS_DIR := build/formal/mutants
+MUTANTS_SRC := $(MUTANTS_DIR)/src
+MUTANTS := 18 96
+MUTANTS_SBY := formal/mutants/mutants.sby
+
+.PHONY: prove-mutants prove-mutants-fault mutants-sources
+
+# SOURCES
+# The miter reads the partition's own file list.
+mutants-sources:
+	@rm -rf $(MUTANTS_SRC) $(addprefix $(MUTANTS_DIR)/mutant,$(MUTANTS))
+	@mkdir -p $(MUTANTS_SRC)/rtl
+	@cp $(RTL_FILES) $(MUTANTS_SRC)/rtl/
+	@printf 'rtl/%s\n' $(notdir $(RTL_FILES)) > $(MUTANTS_SRC)/files.f
+	@for mutant in $(MUTANTS); do \
+		mkdir -p $(MUTANTS_DIR)/mutant$$mutant/rtl; \
+		cp rtl/bfe_part.sv $(MUTANTS_DIR)/mutant$$mutant/rtl/; \
+		patch -s -p1 -d $(MUTANTS_DIR)/mutant$$mutant < formal/mutants/mutant$$mutant.patch || exit 1; \
+	done
+
+# task, exit status and result that it must end with
+define run_mutant_task
+	@echo "sby $(MUTANTS_SBY) $(1)"
+	@$(TIMED) $(1) sby -f -j 1 -d $(MUTANTS_DIR)/$(1) $(MUTANTS_SBY) $(1) > $(MUTANTS_DIR)/$(1).log 2>&1; \
+		status=$$?; grep -E 'summary: |DONE' $(MUTANTS_DIR)/$(1).log; \
+		grep -P '\t$(1)\t' $${STAGE_LOG:-build/stages.tsv} | tail -1 | awk -F '\t' '{print "  wall " $$4 " s, peak " $$5 " MB"}'; \
+		test $$status -eq $(2) && grep -q 'DONE ($(3), rc=$(2))' $(MUTANTS_DIR)/$(1).log \
+		|| { echo "$(1) did not end with $(3)"; exit 1; }
+endef
+
+# PROOFS
+# Both proofs must pass, with abc scorr and then pdr. A cover run on each miter shows that a lookup result
+# and a configuration answer leave the copies under the same assumptions.
+prove-mutants: mutants-sources
+	$(call run_mutant_task,prove18,0,PASS)
+	$(call run_mutant_task,prove96,0,PASS)
+	$(call run_mutant_task,cover18,0,PASS)
+	$(call run_mutant_task,cover96,0,PASS)
+
+# FAULT TEST
+# Without the rule that no descriptor follows another on the next cycle, both miters must find a difference,
+# at the ports or at the macros.
+prove-mutants-fault: mutants-sources
+	$(call run_mutant_task,fault18,2,FAIL)
+	$(call run_mutant_task,fault96,2,FAIL)
+	@echo "both miters find a difference on back-to-back descriptors"
