@@ -39,3 +39,5 @@ top-15,2026-12-25,ECO round two and final (GDS and views),1.8,0.0,2.3,0,0,267860
 part-09,2026-12-26,sign-off (rebuilt from a clean checkout; bench with the widened failover test),19.6,0.0,3.7,0,0,3178,22662
 top-16,2026-12-26,ECO round two and final (GDS and views); partition hold arcs derated,4.1,0.0,0.0,0,0,267860,31180
 top-17,2026-12-26,ECO round three and final (GDS and views); sign-off routing check finds check_drc markers,4.4,0.0,2.7,0,0,267860,31211
+part-10-revb,2026-12-26,sign-off of revision B with its ECO goal (eco_cells_changed 109 of 200),11.0,0.0,3.8,0,0,3186,22760
+top-18-revb,2026-12-26,sign-off of revision B of the top on its own database with a frozen table (nothing changed),4.4,0.0,2.7,0,0,267860,31211

@@ -35,35 +35,38 @@ the partition, and the top's outline does not depend on its own cell area.
 ## Status
 
 Figures come from the scripts of commit `0610b9a` (run top-17, on run
-top-16's first two ECO rounds), `a911d26` (runs part-09 and top-16) and
-`e823378` (revision B, run part-08-revb-2), as recorded in the commit after
-each. Both levels were rebuilt from a clean checkout on a new machine in run
-part-09 and run top-16. `e26ab38` holds the bench, coverage, mutant and
-four-state figures of the frozen RTL. Earlier runs name their commits in
-their records.
+top-16's first two ECO rounds), `a911d26` (runs part-09 and top-16),
+`e823378` (revision B of the partition, run part-08-revb-2) and `c291552`
+(revision B sign-offs on its own top database, runs part-10-revb and
+top-18-revb), as recorded in the commit after each. Both levels were rebuilt
+from a clean checkout on a new machine in run part-09 and run top-16.
+`e26ab38` holds the bench, coverage, mutant and four-state figures of the
+frozen RTL. Earlier runs name their commits in their records.
 
-Both levels are signed off. `signoff run signoff/bfe_part.toml` gives
-SIGNOFF PASS on the partition's routed database, with the bench that covers
-failover on every B-MAC way (run part-09), and `signoff run
-signoff/bfe_top.toml` gives SIGNOFF PASS on the top's (run top-17, 29 checks,
-both modes), with its `levels` check on the partition's run. In run top-17 a
-third ECO round took the last clock and signal slew misses of run top-16 out
-and raised hold from 0.04 ps to 2.7 ps. Flat timing of the whole block
-passes at both corners in both modes. signoff/pending is empty.
+Both levels of both revisions are signed off, each by its own run of the
+sign-off command:
 
-Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
-patch of the frozen RTL, a netlist patch worked out against a new synthesis
-and applied to the signed-off database, and a repair round, with its own
-sign-off configuration (`signoff/bfe_part_revb.toml`), which gives SIGNOFF
-PASS on its routed database (run part-08-revb-2, recorded in
-runs/signoff.csv). Its abstract is the base one to the byte, so revision B
-of the top is the top's routed database streamed with the revision B
-partition and timed on its views (`make revb-top-gds revb-top-views`,
-`signoff/bfe_top_revb.toml`). On run top-17 its sign-off passed 29 checks,
-DRC, LVS, timing, slew, IR drop, routing and levels among them, and failed
-only `frozen`, whose start named the top's final database itself, which
-sign-off refuses. The section was taken out of the configuration, and the
-run has not been repeated since.
+- `signoff/bfe_part.toml` gives SIGNOFF PASS on the partition's routed
+  database (run part-09), and `signoff/bfe_top.toml` on the top's (run
+  top-17, 29 checks, both modes), with its `levels` check on the partition's
+  run. Flat timing of the whole block passes at both corners in both modes.
+- Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
+  patch of the frozen RTL, a netlist patch worked out against a new synthesis
+  and applied to the signed-off database, and a repair round.
+  `signoff/bfe_part_revb.toml` gives SIGNOFF PASS on its routed database with
+  its `[frozen]` table and its own goal of at most 200 cells added or moved
+  (run part-10-revb: 108 added, 1 moved).
+- Revision B of the top has its own database, the base top's final DEF read
+  back onto the revision B partition's abstract (`make revb-top-db`), since
+  that abstract is the base one to the byte. `signoff/bfe_top_revb.toml`
+  gives SIGNOFF PASS on that database (run top-18-revb, 30 checks), with a
+  `[frozen]` table that keeps every port, cell, place, clock-tree cell and
+  wire of the base top (0 cells added, removed, resized or moved, 0 nets
+  rerouted), and its `levels` check on run part-10-revb.
+
+signoff/pending is empty. Release 1.0 is not yet declared: its run of `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout (commit `e1c05c8`)
+was started and had not finished when these figures were written.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -87,19 +90,24 @@ run has not been repeated since.
 | Top routing | no overflow, no marker | 0 overflow, 0 markers after each ECO round; sign-off `routing` PASS | top-17 |
 | Top IR drop | at most 2% | 1.08% VDD, 1.16% VSS (sign-off `ir` PASS) | top-17 |
 | Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +4.4 ps, hold +4.1 ps at sign-off | top-17 |
-| Revision B, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, +11.0 ps / +3.8 ps | part-08-revb |
-| Revision B, top | SIGNOFF PASS | SIGNOFF FAIL on `frozen` alone (a configuration error, since removed), 29 checks pass; not repeated | top-17 |
+| Revision B, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, +11.0 ps / +3.8 ps | part-10-revb |
+| Revision B, partition ECO size (own goal) | at most 200 cells added or moved | 108 added and 1 moved (109); 14 removed, 13 resized, 476 nets rerouted | part-10-revb |
+| Revision B, new flip-flops on base clock leaves | every new flop on a base leaf net and buffer | 1 of 1 (`fallback$_DFF_P_` on `clknet_1_1__leaf_u_bmac_select.da_clk`); a flop on its own buffer is refused | `make check-revb-clock`, `check-revb-clock-fault` |
+| Revision B, scan | every register in a chain | partition 8 chains (chain 0 406 long), top 16 chains, 0 wrong bits; a cut chain is refused | `make revb-scan`, `revb-scan-fault`, `top-scan-shift` |
+| Revision B, top | SIGNOFF PASS, nothing of the top changed | SIGNOFF PASS, 30 checks, frozen 27 of 27 (0 cells added, removed, resized or moved, 0 nets rerouted), +4.4 ps / +4.1 ps | top-18-revb |
 
 Every open item stands in signoff/pending with its figure. Known weaknesses:
 
 - The top's hold margin is 2.7 ps at FF on the views and 3.4 ps flat, on
   port input registers. The third ECO round repairs to 3 ps and keeps the
   wires of unchanged nets; the first two rounds route every net again.
-- check_drc on the top's saved databases finds a few markers on router
-  patches west of x = 125 um, already after the main routing stage, which
-  move with the gcell grid (runs/top-17-route.rst). The sign-off routing
-  check, at two gcell sizes, reports none, and the kit's DRC deck passes the
-  GDS; the cause was not traced.
+- check_drc on the top's saved databases finds markers on router patches
+  west of x = 125 um that move with the gcell grid. They were traced in one
+  window (runs/top-17-markers.rst, `make top-drc-window`) to check_drc's
+  block loading: a block whose outer edge falls 1 to 3 nm short of a wire
+  loads the via or patch on it but not the wire, and sees a lone pad. The
+  GDS and the kit's deck are clean at every marker of that window; the other
+  markers of the region were matched to block edges by position only.
 - The 5% derate on the partition's hold arcs is applied to the whole arc, so
   it covers the partition's clock tree but undercounts a long data path
   inside the partition. Flat timing is the judge of the boundary, and passes.
@@ -108,8 +116,10 @@ Every open item stands in signoff/pending with its figure. Known weaknesses:
 - Every figure through the SRAMs rests on their typical-only timing views and
   is an estimate.
 - Two partition mutants survive the sign-off mutant check. Both change the
-  ports only on back-to-back descriptors, which the interface forbids
-  (doc/plan.rst, "Surviving mutants").
+  ports only on back-to-back descriptors, which the interface forbids.
+  `make prove-mutants` proves both equivalent to the design under that rule,
+  without a depth bound, from an all-zero start state only (doc/plan.rst,
+  "Surviving mutants").
 
 ## Build and test
 
@@ -129,17 +139,38 @@ both levels, takes the partition through global placement, runs
 netlist, runs our own floorplan and netlist checks and the four-state
 simulation, and shows each of these own checks refusing a broken input.
 
-`make signoff` builds both levels from their sources to GDS and their
-hand-off views, runs the sign-off command at both levels, and then our own
-checks: scan shift through every chain, the netlist and floorplan checks,
-the target checks (`scripts/check_targets.tcl`), flat timing of the whole
-block in sta (`scripts/flat_sta.tcl`) and the four-state simulation. It takes
-hours, and has not yet run end to end as one command. Both levels were last
-rebuilt from a clean checkout by the same stage targets (`make gds views
-scan-shift`, then `make top-gds top-views`), and the sign-off command and
-our own checks were then run on them one by one. Revision B is built by `make signoff-revb`
-and `make signoff-revb-top` (eco/revb/revb.mk, part of `make signoff`) from
-the signed-off partition and top databases.
+`make signoff` builds both levels of both revisions from their sources to
+GDS and their hand-off views, runs the sign-off command on each of the four
+configurations (`bfe_part`, `bfe_part_revb`, `bfe_top`, `bfe_top_revb`), then
+our own checks, and ends with `make handoff`. Under `make -j4` the
+partition's sign-off and revision B of the partition run beside the top's
+build. The two top sign-offs hold about 28 GB each, so they run one after
+the other and only after the top's last router. Each sign-off that passes
+leaves `build/signoff/NAME.pass`, and every stage is stamped by the content of
+its inputs, so a second invocation resumes where the first stopped. Every
+tool run is logged with its wall time and peak memory in build/stages.tsv.
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars.
+
+Our own checks are the scan shift through every chain at both levels (`make
+scan-shift`, `top-scan-shift`, and `revb-scan` for revision B), the netlist
+and floorplan checks, the target checks (`scripts/check_targets.tcl`), the
+new-flip-flop clock check of revision B (`make check-revb-clock`), flat
+timing of the whole block in sta for both revisions (`scripts/flat_sta.tcl`)
+and the four-state simulation. Each has a fault target that shows it
+refusing a bad input made by a script in tests/cases/. No test input comes
+from elsewhere, so tests/fixtures/ does not exist. Outside `make signoff`,
+`make prove-mutants` runs the mutant proofs and `make top-drc-window` the
+routing-marker trace.
+
+`make handoff` collects into build/handoff/REVISION/LEVEL/ (REVISION `base`
+or `revb`, LEVEL `bfe_part` or `bfe_top`) the routed database (odb and DEF),
+GDS, LEF, Liberty at SS, TT and FF, the final netlist, the SPEF of each
+extraction corner, the SDC of each mode, the setup and hold reports of the
+final sign-off in both modes at SS and FF with a summary, the static IR
+report of each rail with the power that it used, and sign-off's report, with
+`build/handoff/manifest.tsv` giving each file's size, SHA-256 and the make
+target that made it. doc/integration.rst says what chip integration takes
+from it.
 
 Stage targets are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco`, `final`, `gds` and `views` for the partition, and `top-place`,
