@@ -80,11 +80,14 @@ Own checks
 
 - ``make top-scan-shift`` on the revision B top netlist and partition netlist shifted through all 16 chains
   with 0 wrong bits. Each even chain is one register longer than in the base (1,893 or 1,894).
+- Flat timing of revision B (``make flat-timing`` on the revision B netlists and SPEF, into build/flat_revb)
+  passes all four sessions, with the same worst slacks as the base revision::
+
+     PASS flat_func_slow: setup WNS 4.4 ps TNS 0.0 ps, hold WNS 19.2 ps TNS 0.0 ps, 0 unconstrained, ...
+     PASS flat_func_fast: setup WNS 288.7 ps TNS 0.0 ps, hold WNS 3.4 ps TNS 0.0 ps, 0 unconstrained, ...
 
 Not run
 -------
 
-- Flat timing of revision B (``make flat-timing`` on the revision B netlists and SPEF) was added to ``make
-  signoff`` and not run here.
 - The revision B top's sign-off did not bound any ECO figure by a goal, since its frozen table allows no
   change at all.

@@ -94,6 +94,7 @@ was started and had not finished when these figures were written.
 | Revision B, partition ECO size (own goal) | at most 200 cells added or moved | 108 added and 1 moved (109); 14 removed, 13 resized, 476 nets rerouted | part-10-revb |
 | Revision B, new flip-flops on base clock leaves | every new flop on a base leaf net and buffer | 1 of 1 (`fallback$_DFF_P_` on `clknet_1_1__leaf_u_bmac_select.da_clk`); a flop on its own buffer is refused | `make check-revb-clock`, `check-revb-clock-fault` |
 | Revision B, scan | every register in a chain | partition 8 chains (chain 0 406 long), top 16 chains, 0 wrong bits; a cut chain is refused | `make revb-scan`, `revb-scan-fault`, `top-scan-shift` |
+| Revision B, flat timing | 0 ps or better | setup +4.4 ps (SS), hold +3.4 ps (FF), PASS in both modes | top-18-revb |
 | Revision B, top | SIGNOFF PASS, nothing of the top changed | SIGNOFF PASS, 30 checks, frozen 27 of 27 (0 cells added, removed, resized or moved, 0 nets rerouted), +4.4 ps / +4.1 ps | top-18-revb |
 
 Every open item stands in signoff/pending with its figure. Known weaknesses:
