@@ -37,6 +37,9 @@ File                            Content
 ``signoff_report.json``         The sign-off command's report of that run
 ==============================  ==================================================
 
+The kit gives one set of extraction rules, so sign-off extracts the same
+parasitics for SS, TT and FF, and the three SPEF files of a level are equal.
+
 The timing models and the abstracts are written by ``flow/part/views.tcl``
 and ``flow/top/views.tcl`` from the final database and its SPEF, one corner
 a session, against the bare clock (no driving cell, uncertainty or derate).
@@ -207,9 +210,11 @@ Not checked, estimates and known weaknesses
 - The 5% derate on the partition's hold arcs scales the whole arc, so it
   covers the partition's clock tree but undercounts a long data path inside
   it. Flat timing judges the boundary, and passes (run top-17).
-- check_drc on the top's databases reports a few markers on router patches
-  west of x = 125 um that move with the gcell grid; the DRC deck passes the
-  GDS (runs/top-17-route.rst).
+- check_drc on the top's databases reports markers on router patches west of
+  x = 125 um that move with the gcell grid. In the window that was traced
+  they come from check_drc's block loading, and the GDS and the kit's deck
+  are clean at each of them (runs/top-17-markers.rst). The other markers
+  were matched to block edges by position only.
 - IR drop was computed with the bump array above, not with the chip's.
 - No dynamic IR drop, electromigration limit or signal integrity analysis was
   run. ASAP7 gives no current limits.
