@@ -352,15 +352,15 @@ signoff-top: $(SIGNOFF_DIR)/bfe_top.pass
 signoff-revb-top: $(SIGNOFF_DIR)/bfe_top_revb.pass
 
 # OWN CHECKS
-# One at a time, since they run beside a top sign-off. Flat timing of revision B reads its own netlists and
+# One at a time, since they run beside a top sign-off, which peaks at about 30 GB with its routing check. Flat timing of revision B reads its own netlists and
 # parasitics, in a folder of its own.
 own-checks: top-build revb-top-build
 	$(MAKE) -j1 check-targets-part check-targets-top check-targets-fault fourstate fourstate-fault \
 		top-scan-shift top-scan-shift-fault
 	$(MAKE) -j1 top-scan-shift SCAN_TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v SCAN_PART_DIR=$(REVB_PART_DIR) \
 		SCAN_TOP_DIR=build/checks/scan_top_revb
-	$(MAKE) -j1 flat-timing flat-timing-fault
-	$(MAKE) -j1 flat-timing FLAT_DIR=build/flat_revb TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v \
+	$(MAKE) -j1 flat-timing flat-timing-fault FLAT_SIDE_BY_SIDE=0
+	$(MAKE) -j1 flat-timing FLAT_SIDE_BY_SIDE=0 FLAT_DIR=build/flat_revb TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v \
 		TOP_SPEF=$(REVB_TOP_DIR)/6_final.spef PART_NETLIST=$(REVB_PART_DIR)/6_final.v \
 		PART_SPEF=$(REVB_PART_DIR)/6_final.spef
 

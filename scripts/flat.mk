@@ -17,14 +17,18 @@ TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) PART_NETLIST=$(PART_NETLIST) PAR
 endef
 
 # The inputs are not made from here, because that would start both flows. A missing input fails the session.
-# Both modes of a corner run side by side, two threads each.
+# Both modes of a corner run side by side, two threads each, at about 8 GB a session. FLAT_SIDE_BY_SIDE=0
+# runs one session at a time, for a run beside a top sign-off.
+FLAT_SIDE_BY_SIDE ?= 1
+
 flat-timing: | $(LIB_STAMP)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for corner in slow fast; do \
 		$(call flat_session,func,$$corner,$(FLAT_DIR)) & func_job=$$!; \
+		if [ $(FLAT_SIDE_BY_SIDE) = 0 ]; then wait $$func_job || status=1; func_job=; fi; \
 		$(call flat_session,shift,$$corner,$(FLAT_DIR)) & shift_job=$$!; \
-		wait $$func_job || status=1; \
+		[ -z "$$func_job" ] || wait $$func_job || status=1; \
 		wait $$shift_job || status=1; \
 	done; \
 	for session in func_slow shift_slow func_fast shift_fast; do \
