@@ -40,12 +40,20 @@ Top, global route                       22 min           3.4 GB
 Revision B, patch and its ECO round     31 min           11.4 GB      second try, see below
 Revision B, repair round and final      29 min           11.5 GB
 Revision B, GDS, views and own checks   1 min            0.8 GB
+Revision B sign-off (--release)         18 min           4.4 GB       SIGNOFF PASS
+Top, detailed route                     73 min           20.7 GB
 ======================================  ===============  ===========  =====================
 
 The partition's sign-off under ``--release``::
 
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS bfe_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Revision B of the partition under ``--release``::
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bfe_part_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Revision B's own checks in the run::
 
@@ -70,6 +78,6 @@ Events
 Not yet run
 -----------
 
-The top's detailed route and three ECO rounds, its GDS and views, revision B of the top, the sign-offs of
-revision B of the partition (running when this was written), of the top and of revision B of the top, our
-own checks at the top, flat timing of both revisions, and ``make handoff``.
+The top's three ECO rounds (the first was running when this was written), its GDS and views, revision B of
+the top, the sign-offs of the top and of revision B of the top, our own checks at the top, flat timing of
+both revisions, and ``make handoff``.

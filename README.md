@@ -68,9 +68,10 @@ signoff/pending is empty. Release 1.0 is not yet declared. Its run of `make
 signoff SIGNOFF_FLAGS=--release` from a clean checkout started at commit
 `e1c05c8` and goes on at `10ff8ea`, which changes no stamped input
 (runs/release-1.0.rst). When this was written it had rebuilt the partition
-and revision B of the partition, byte for byte as before, and the
-partition's `--release` sign-off had given SIGNOFF PASS. The top's build,
-the other three sign-offs, our own checks and the hand-off had not finished.
+and revision B of the partition, byte for byte as before, and both
+partition configurations had given SIGNOFF PASS under `--release`. The
+top's build, the two top sign-offs, our own checks and the hand-off had not
+finished.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
