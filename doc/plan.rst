@@ -352,3 +352,16 @@ values that traffic can reach from the all-zero start, not from any power-up
 state. A version with an arbitrary common start state did not close in 35
 minutes (2 of 14 properties proved), so that case rests on the argument
 above.
+
+The top-level mutant check leaves one more survivor, mutant 7 of the top
+(mutant 8 of revision B's top). It holds the test enable of the result gate
+of B-MAC way 0 in one partition at 1, so that way's result register loads in
+every cycle instead of one cycle after each read. The select stage uses the
+register only in the DA and SA phases, and under the spacing rule each of
+those phases follows a load, so we expect the mutant to differ only on
+back-to-back descriptors, which the top's pipe port never passes on. This is
+an argument from the RTL only. The same miter, extended with this mutant, did
+not close: ABC (scorr, then pdr) left the ``res_data`` comparison open after
+45 minutes. The mutant is therefore not part of ``make prove-mutants`` and
+stays listed as a survivor without a proof.
+

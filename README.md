@@ -126,6 +126,10 @@ Every open item stands in signoff/pending with its figure. Known weaknesses:
   `make prove-mutants` proves both equivalent to the design under that rule,
   without a depth bound, from an all-zero start state only (doc/plan.rst,
   "Surviving mutants").
+- One top mutant survives too (the test enable of one B-MAC way's result
+  gate held at 1). It is expected to differ only on back-to-back
+  descriptors, but its proof in the same miter did not close in 45 minutes,
+  so it stands without one.
 
 ## Build and test
 
