@@ -329,7 +329,7 @@ $(SIGNOFF_DIR)/hash/revb: revb-build FORCE
 $(SIGNOFF_DIR)/revb.pass: $(SIGNOFF_DIR)/hash/revb
 	$(call run_signoff,revb,bfe_part_revb,$(PART_SIGNOFF_JOBS))
 
-TOP_SIGNOFF_COMMON := signoff/bfe_top.limits.toml signoff/bfe_top.common.toml $(SIGNOFF_SOURCES) $(TOP_DIR)/1_synth.v
+TOP_SIGNOFF_COMMON = signoff/bfe_top.limits.toml signoff/bfe_top.common.toml $(SIGNOFF_SOURCES) $(TOP_DIR)/1_synth.v
 
 $(SIGNOFF_DIR)/hash/bfe_top: top-build FORCE
 	$(call stamp,signoff/bfe_top.toml $(TOP_SIGNOFF_COMMON) $(TOP_DIR)/6_final.odb $(TOP_DIR)/$(TOP).gds \
