@@ -65,13 +65,19 @@ sign-off command:
   rerouted), and its `levels` check on run part-10-revb.
 
 signoff/pending is empty. Release 1.0 is not yet declared. Its run of `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout started at commit
-`e1c05c8` and goes on at `10ff8ea`, which changes no stamped input
-(runs/release-1.0.rst). When this was written it had rebuilt the partition
-and revision B of the partition, byte for byte as before, and both
-partition configurations had given SIGNOFF PASS under `--release`. The
-top's build, the two top sign-offs, our own checks and the hand-off had not
-finished.
+-j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`7546c8d` into an empty build folder started at 19:33 UTC on 2026-12-26
+(runs/release-1.0.rst); a first start of the same run at `e1c05c8` ended
+when the machine was replaced, and nothing of it is carried over. The run
+rebuilt the partition and revision B of the partition with the same figures
+as runs part-09 and part-10-revb, and both partition configurations gave
+SIGNOFF PASS under `--release`. It built the top, with the same third ECO
+round as run top-17, and revision B of the top, and then stopped on a fault
+in make's stamp list for the top sign-off, mended in `d1ae4ed`. Resumed from
+its stamps at that commit, it made no stage again. When this was written
+the top's sign-off was running; the sign-off of revision B of the top, our
+own checks at the top and the hand-off had not finished. The figures below
+therefore still come from the runs that each row names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -160,6 +166,17 @@ leaves `build/signoff/NAME.pass`, and every stage is stamped by the content of
 its inputs, so a second invocation resumes where the first stopped. Every
 tool run is logged with its wall time and peak memory in build/stages.tsv.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars.
+
+On this machine (15 cores, 47 GB) the partition takes about an hour from
+synthesis to its views, and each partition sign-off about 13 minutes. The
+top's build takes about 4 h 25 min from the partition's views (detailed
+route 50 minutes, the three ECO rounds 52, 64 and 59 minutes), and each top
+sign-off about two hours, one after the other (runs/release-1.0.rst). The
+whole is longer than one working session. It may be stopped at any point
+and resumed by giving the same command again in the same folder: stages and
+passes whose stamped inputs are unchanged are not made again, and a stage
+that was cut off before it wrote its output is made again in full. The
+release run was resumed so once.
 
 Our own checks are the scan shift through every chain at both levels (`make
 scan-shift`, `top-scan-shift`, and `revb-scan` for revision B), the netlist
