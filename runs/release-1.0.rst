@@ -136,10 +136,31 @@ The partition's and the top's target checks passed again at the release build::
    TARGETS CHECK part PASS
    TARGETS CHECK top PASS
 
+Own checks beside the top's sign-off
+------------------------------------
+
+Run one at a time, at the resumed commit, while the top's sign-off ran:
+
+- The target checks at both levels and every target check's fault: ``TARGETS CHECK part PASS``, ``TARGETS
+  CHECK top PASS``, and each of slvt_share, utilisation, channels, outline, pin_order, port_skew, port_mean
+  and clock_slew refused its bad input.
+- The four-state simulation: ``FOURSTATE PASS``, and it refused the missing reset.
+- The top scan shift on the base netlists: 16 chains of 1,892 to 1,894 flops, 0 wrong bits, ``SCAN PASS``,
+  and the cut of chain 11 refused. On revision B's netlists: 16 chains, 0 wrong bits, 30,298 scan flops in the chains, ``SCAN PASS``.
+- Flat timing of the base revision, one session at a time::
+
+   PASS flat_func_slow: setup WNS 4.4 ps TNS 0.0 ps, hold WNS 19.2 ps TNS 0.0 ps, ...
+   PASS flat_shift_slow: setup WNS 735.8 ps TNS 0.0 ps, hold WNS 19.2 ps TNS 0.0 ps, ...
+   PASS flat_func_fast: setup WNS 288.7 ps TNS 0.0 ps, hold WNS 3.4 ps TNS 0.0 ps, ...
+   PASS flat_shift_fast: setup WNS 815.2 ps TNS 0.0 ps, hold WNS 3.4 ps TNS 0.0 ps, ...
+   flat timing refused the cut SPEF on u_part3
+
+  These equal run top-17's +4.4 ps and +3.4 ps.
+
 Not yet run
 -----------
 
-When this was written the top's sign-off (``signoff/bfe_top.toml --release -j 8``) was running, with our own
-checks beside it one at a time. Still to come: the sign-off of revision B of the top, after it; the rest of
-our own checks, flat timing of both revisions among them; and ``make handoff``. Each top sign-off took about
+When this was written the top's sign-off (``signoff/bfe_top.toml --release -j 8``) had run for 1 h 50 min
+and flat timing of revision B was running. Still to come: the sign-off of revision B of the top, after the
+top's, and ``make handoff``. Each top sign-off took about
 two hours in runs top-17 and top-18-revb.
