@@ -358,10 +358,32 @@ The top-level mutant check leaves one more survivor, mutant 7 of the top
 of B-MAC way 0 in one partition at 1, so that way's result register loads in
 every cycle instead of one cycle after each read. The select stage uses the
 register only in the DA and SA phases, and under the spacing rule each of
-those phases follows a load, so we expect the mutant to differ only on
-back-to-back descriptors, which the top's pipe port never passes on. This is
-an argument from the RTL only. The same miter, extended with this mutant, did
-not close: ABC (scorr, then pdr) left the ``res_data`` comparison open after
-45 minutes. The mutant is therefore not part of ``make prove-mutants`` and
-stays listed as a survivor without a proof.
+those phases follows a load. ``formal/mutants/mutant7.patch`` gives the
+partition this mutant in way 0 only, and the same miter compares it with
+the partition.
+
+ABC does not close this miter. After scorr, about 150 flops of the mutant
+stay unmerged (way 0's result register, the DA flags, ``multi_hit[7]``,
+``p7_word`` and ``p8_drop`` among them), because they differ in reachable
+states wherever no result uses them. Way 0's ``hit`` and ``fields`` first
+differ at cycle 9 and ``p8_drop`` at cycle 11. The proof therefore adds
+lemmas to the miter (``MUTANT7_LEMMAS``), each an assertion proved together
+with the comparison and none assumed:
+
+- no two neighbouring stages hold a descriptor, and way 0 loads in the cycle
+  before each DA and SA phase that reads it;
+- way 0's ECC and multicast flags equal those of its word when no load is
+  due, and are equal in both copies;
+- way 0's ``hit`` and ``fields`` are equal while a lookup is at stage 6 or 7
+  or a B-MAC read at stage 6, the DA flags while a lookup is at stage 7 or 8,
+  and ``p8_sa_hit``, ``p8_drop`` and ``p8_multi_hit`` while a lookup is at
+  stage 8;
+- every other register is equal in both copies.
+
+With these, k-induction (smtbmc with Yices, depth 2) proves the miter
+without a depth bound in about 4 minutes, and a cover run reaches a lookup
+result and a configuration answer. Without the spacing rule, ``make
+prove-mutants-fault`` finds a difference on ``res_data`` at cycle 11, in a
+configuration answer to a B-MAC read of way 0. The start-state limit above
+applies to this proof as well, and the proof is made on the base RTL.
 

@@ -142,6 +142,114 @@ module bfe_part_miter (
       assert (original_scan_out == mutant_scan_out);
     end
 
+`ifdef MUTANT7_LEMMAS
+  // LEMMAS OF MUTANT 7
+  // Way 0 of the mutant loads its result register in every cycle, so the
+  // copies differ in that register and in the flags taken from it. Each of
+  // these is equal wherever a result uses it. The comparison alone is not
+  // inductive, and with these properties, proved beside it, it is.
+`define SAME(name) (original.name == mutant.name)
+
+  logic [8:0] valid;
+  logic       way_loaded;
+  logic       lookup_at_6;
+  logic       lookup_at_7;
+  logic       lookup_at_8;
+  logic       bmac_read_at_6;
+
+  assign valid = original.valid;
+  assign way_loaded = original.bmac_result_load;
+  assign lookup_at_6 = valid[6] && original.p6_lookup;
+  assign lookup_at_7 = valid[7] && original.p6_lookup;
+  assign lookup_at_8 = valid[8] && original.p8_lookup;
+  assign bmac_read_at_6 = valid[6] && original.p6_read_bmac;
+
+  // spacing and way loads
+  always_comb begin
+    for (int n = 0; n < 8; n++)
+      assert (!(valid[n] && valid[n+1]));
+    assert (!valid[0] || last_desc_valid);
+    assert (!(valid[4] && (original.p4_lookup || original.p4_read_bmac)) || original.bmac_read_done);
+    assert (!(valid[5] && original.p4_lookup) || original.bmac_read_done);
+    assert (!(valid[5] && (original.p4_lookup || original.p4_read_bmac)) || way_loaded);
+    assert (!lookup_at_6 || way_loaded);
+  end
+
+  // way 0 bits taken from the word alone
+  always_comb begin
+    assert (way_loaded || (original.g_bmac[0].u_way.corrected == original.g_bmac[0].u_way.word_corrected &&
+      original.g_bmac[0].u_way.uncorrectable == original.g_bmac[0].u_way.word_uncorrectable &&
+      original.g_bmac[0].u_way.multicast == original.g_bmac[0].u_way.data[BMAC_MULTICAST]));
+    assert (`SAME(g_bmac[0].u_way.corrected) && `SAME(g_bmac[0].u_way.uncorrectable) &&
+      `SAME(g_bmac[0].u_way.multicast));
+  end
+
+  // way 0 bits that also depend on the key and the part
+  always_comb
+    if (lookup_at_6 || lookup_at_7 || bmac_read_at_6)
+      assert (`SAME(g_bmac[0].u_way.hit) && `SAME(g_bmac[0].u_way.fields));
+
+  // flags and answer bits taken from the ways
+  always_comb begin
+    if (lookup_at_7 || lookup_at_8)
+      assert (`SAME(da_hit) && `SAME(da_multicast) && `SAME(da_down) && `SAME(da_forward));
+    if (lookup_at_7)
+      assert (`SAME(multi_hit[7]));
+    if (lookup_at_8)
+      assert (`SAME(u_result.p8_sa_hit) && `SAME(u_result.p8_drop) && `SAME(u_result.p8_multi_hit));
+  end
+
+  // every other register
+  always_comb begin
+    assert (`SAME(reset_n) && `SAME(valid) && `SAME(desc));
+    assert (`SAME(p2_isid) && `SAME(p2_bda) && `SAME(p2_bsa) && `SAME(p2_port) && `SAME(p2_backbone) &&
+      `SAME(p2_use_group) && `SAME(p2_way) && `SAME(p2_address) && `SAME(p2_part) && `SAME(p2_lookup) &&
+      `SAME(p2_config) && `SAME(p2_opcode) && `SAME(p2_read_isid) && `SAME(p2_read_bmac) &&
+      `SAME(p2_read_ect) && `SAME(p2_read_nickname) && `SAME(p2_read_error));
+    assert (`SAME(p4_da) && `SAME(p4_bsa) && `SAME(p4_port) && `SAME(p4_backbone) && `SAME(p4_way) &&
+      `SAME(p4_part) && `SAME(p4_lookup) && `SAME(p4_config) && `SAME(p4_opcode) && `SAME(p4_read_bmac) &&
+      `SAME(p4_read_ect) && `SAME(p4_read_nickname) && `SAME(p4_read_error));
+    assert (`SAME(p6_port) && `SAME(p6_backbone) && `SAME(p6_way) && `SAME(p6_part) && `SAME(p6_lookup) &&
+      `SAME(p6_config) && `SAME(p6_opcode) && `SAME(p6_read_bmac) && `SAME(p6_read_ect) &&
+      `SAME(p6_read_error));
+    assert (`SAME(p8_lookup) && `SAME(p8_config) && `SAME(p8_opcode) && `SAME(p8_read_error));
+    assert (`SAME(isid_read_done) && `SAME(ect_read_done) && `SAME(bmac_read_done) &&
+      `SAME(bmac_result_load));
+    assert (`SAME(p5_word) && `SAME(p7_word) && `SAME(key_bvid) && `SAME(key_mac));
+    assert (`SAME(isid_hit) && `SAME(ecc_error) && `SAME(ecc_fixed) && `SAME(multi_hit[6:4]));
+    assert (`SAME(u_isid_select.isid_hit) && `SAME(u_isid_select.ecc_error) &&
+      `SAME(u_isid_select.ecc_fixed) && `SAME(u_isid_select.multi_hit) && `SAME(u_isid_select.word));
+    assert (`SAME(u_ect.word) && `SAME(u_ect.slot_valid) && `SAME(u_ect.slot_set) && `SAME(u_ect.slot_rpfc) &&
+      `SAME(u_ect.slot_failover) && `SAME(u_ect.corrected) && `SAME(u_ect.uncorrectable));
+    assert (`SAME(u_bmac_select.set_used) && `SAME(u_bmac_select.ect_valid) &&
+      `SAME(u_bmac_select.failover) && `SAME(u_bmac_select.rpfc));
+    assert (`SAME(u_result.p8_isid_hit) && `SAME(u_result.p8_ecc_error) && `SAME(u_result.p8_ecc_fixed) &&
+      `SAME(u_result.res_valid) && `SAME(u_result.result_high) && `SAME(u_result.result_low) &&
+      `SAME(u_result.fallback_q));
+    assert (`SAME(u_table_port.in_valid) && `SAME(u_table_port.in_table) && `SAME(u_table_port.in_way) &&
+      `SAME(u_table_port.in_addr) && `SAME(u_table_port.in_data) && `SAME(u_table_port.head) &&
+      `SAME(u_table_port.tail) && `SAME(u_table_port.isid_hold) && `SAME(u_table_port.wr_credit) &&
+      `SAME(u_table_port.nickname) && `SAME(u_table_port.fill_row));
+    assert (`SAME(u_table_port.queue_table) && `SAME(u_table_port.queue_way) &&
+      `SAME(u_table_port.queue_row) && `SAME(u_table_port.queue_word));
+  end
+
+  for (genvar w = 0; w < ISID_WAYS; w++) begin : g_isid_lemma
+    always_comb
+      assert (`SAME(g_isid[w].u_way.word));
+  end
+
+  for (genvar w = 0; w < BMAC_WAYS; w++) begin : g_bmac_lemma
+    always_comb begin
+      assert (`SAME(g_bmac[w].u_way.word));
+      if (w > 0)
+        assert (`SAME(g_bmac[w].u_way.hit) && `SAME(g_bmac[w].u_way.corrected) &&
+          `SAME(g_bmac[w].u_way.uncorrectable) && `SAME(g_bmac[w].u_way.multicast) &&
+          `SAME(g_bmac[w].u_way.fields));
+    end
+  end
+`endif
+
   // REACH
   always_comb
     if (armed && original_res_valid) begin

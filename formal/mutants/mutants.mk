@@ -1,9 +1,10 @@
 # MUTANT PROOFS
-# The two surviving mutants of the sign-off mutant check are compared with the partition in a miter. Each
-# mutant is a patched copy of rtl/bfe_part.sv in the build, and rtl/ is never touched.
+# The surviving mutants of the sign-off mutant checks of the partition (18, 96) and of the top (7) are
+# compared with the partition in a miter. Each mutant is a patched copy of rtl/bfe_part.sv in the build, and
+# mutant 7 also patches a copy of rtl/bfe_bmac_way.sv. rtl/ is never touched.
 MUTANTS_DIR := build/formal/mutants
 MUTANTS_SRC := $(MUTANTS_DIR)/src
-MUTANTS := 18 96
+MUTANTS := 18 96 7
 MUTANTS_SBY := formal/mutants/mutants.sby
 
 .PHONY: prove-mutants prove-mutants-fault mutants-sources
@@ -17,7 +18,7 @@ mutants-sources:
 	@printf 'rtl/%s\n' $(notdir $(RTL_FILES)) > $(MUTANTS_SRC)/files.f
 	@for mutant in $(MUTANTS); do \
 		mkdir -p $(MUTANTS_DIR)/mutant$$mutant/rtl; \
-		cp rtl/bfe_part.sv $(MUTANTS_DIR)/mutant$$mutant/rtl/; \
+		cp rtl/bfe_part.sv rtl/bfe_bmac_way.sv $(MUTANTS_DIR)/mutant$$mutant/rtl/; \
 		patch -s -p1 -d $(MUTANTS_DIR)/mutant$$mutant < formal/mutants/mutant$$mutant.patch || exit 1; \
 	done
 
@@ -32,18 +33,23 @@ define run_mutant_task
 endef
 
 # PROOFS
-# Both proofs must pass, with abc scorr and then pdr. A cover run on each miter shows that a lookup result
-# and a configuration answer leave the copies under the same assumptions.
+# Every proof must pass. Mutants 18 and 96 are proved with abc scorr and then pdr. Mutant 7 is proved by
+# k-induction together with the lemmas in the miter, because pdr does not converge on that miter. A
+# cover run on each miter shows that a lookup result and a configuration answer leave the copies under the
+# same assumptions.
 prove-mutants: mutants-sources
 	$(call run_mutant_task,prove18,0,PASS)
 	$(call run_mutant_task,prove96,0,PASS)
+	$(call run_mutant_task,prove7,0,PASS)
 	$(call run_mutant_task,cover18,0,PASS)
 	$(call run_mutant_task,cover96,0,PASS)
+	$(call run_mutant_task,cover7,0,PASS)
 
 # FAULT TEST
-# Without the rule that no descriptor follows another on the next cycle, both miters must find a difference,
-# at the ports or at the macros.
+# Without the rule that no descriptor follows another on the next cycle, every miter must find a difference,
+# at the ports or at the macros. The lemmas of mutant 7 are left out here, since they hold only under the rule.
 prove-mutants-fault: mutants-sources
 	$(call run_mutant_task,fault18,2,FAIL)
 	$(call run_mutant_task,fault96,2,FAIL)
-	@echo "both miters find a difference on back-to-back descriptors"
+	$(call run_mutant_task,fault7,2,FAIL)
+	@echo "every miter finds a difference on back-to-back descriptors"

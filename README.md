@@ -127,15 +127,13 @@ Every open item stands in signoff/pending with its figure. Known weaknesses:
   timing can take inside a block.
 - Every figure through the SRAMs rests on their typical-only timing views and
   is an estimate.
-- Two partition mutants survive the sign-off mutant check. Both change the
-  ports only on back-to-back descriptors, which the interface forbids.
-  `make prove-mutants` proves both equivalent to the design under that rule,
-  without a depth bound, from an all-zero start state only (doc/plan.rst,
-  "Surviving mutants").
-- One top mutant survives too (the test enable of one B-MAC way's result
-  gate held at 1). It is expected to differ only on back-to-back
-  descriptors, but its proof in the same miter did not close in 45 minutes,
-  so it stands without one.
+- Two partition mutants and one top mutant (the test enable of one B-MAC
+  way's result gate held at 1) survive the sign-off mutant checks. Each
+  changes the ports only on back-to-back descriptors, which the interface
+  forbids. `make prove-mutants` proves all three equivalent to the design
+  under that rule without a depth bound, from an all-zero start state only
+  (doc/plan.rst, "Surviving mutants"), and `make prove-mutants-fault` shows
+  each miter finding a difference without the rule.
 
 ## Build and test
 
