@@ -385,5 +385,12 @@ without a depth bound in about 4 minutes, and a cover run reaches a lookup
 result and a configuration answer. Without the spacing rule, ``make
 prove-mutants-fault`` finds a difference on ``res_data`` at cycle 11, in a
 configuration answer to a B-MAC read of way 0. The start-state limit above
-applies to this proof as well, and the proof is made on the base RTL.
+applies to this proof as well.
+
+Revision B's top keeps the same survivor. Its proof (``prove7revb``) builds
+both copies from revision B's patched RTL. There the fallback flag and the
+set register of the select stage also load from the selected way, so they
+join the DA flags' lemma and are held equal only while a lookup is at stage 7
+or 8. It closes in about 4 minutes, and its fault run also finds a
+difference on ``res_data`` at cycle 11.
 

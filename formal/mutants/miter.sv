@@ -193,6 +193,12 @@ module bfe_part_miter (
   always_comb begin
     if (lookup_at_7 || lookup_at_8)
       assert (`SAME(da_hit) && `SAME(da_multicast) && `SAME(da_down) && `SAME(da_forward));
+`ifdef REVISION_B
+    // The fallback choice reads the down bits of the selected way, so the set
+    // register and the fallback flag load from way 0 like the DA flags.
+    if (lookup_at_7 || lookup_at_8)
+      assert (`SAME(set_used) && `SAME(u_bmac_select.fallback));
+`endif
     if (lookup_at_7)
       assert (`SAME(multi_hit[7]));
     if (lookup_at_8)
@@ -221,8 +227,12 @@ module bfe_part_miter (
       `SAME(u_isid_select.ecc_fixed) && `SAME(u_isid_select.multi_hit) && `SAME(u_isid_select.word));
     assert (`SAME(u_ect.word) && `SAME(u_ect.slot_valid) && `SAME(u_ect.slot_set) && `SAME(u_ect.slot_rpfc) &&
       `SAME(u_ect.slot_failover) && `SAME(u_ect.corrected) && `SAME(u_ect.uncorrectable));
+`ifdef REVISION_B
+    assert (`SAME(u_bmac_select.ect_valid) && `SAME(u_bmac_select.failover) && `SAME(u_bmac_select.rpfc));
+`else
     assert (`SAME(u_bmac_select.set_used) && `SAME(u_bmac_select.ect_valid) &&
       `SAME(u_bmac_select.failover) && `SAME(u_bmac_select.rpfc));
+`endif
     assert (`SAME(u_result.p8_isid_hit) && `SAME(u_result.p8_ecc_error) && `SAME(u_result.p8_ecc_fixed) &&
       `SAME(u_result.res_valid) && `SAME(u_result.result_high) && `SAME(u_result.result_low) &&
       `SAME(u_result.fallback_q));

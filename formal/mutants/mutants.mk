@@ -1,18 +1,22 @@
 # MUTANT PROOFS
 # The surviving mutants of the sign-off mutant checks of the partition (18, 96) and of the top (7) are
 # compared with the partition in a miter. Each mutant is a patched copy of rtl/bfe_part.sv in the build, and
-# mutant 7 also patches a copy of rtl/bfe_bmac_way.sv. rtl/ is never touched.
+# mutant 7 also patches a copy of rtl/bfe_bmac_way.sv. rtl/ is never touched. Mutant 7 is also compared on
+# revision B, where both copies are made from the patched RTL of eco/revb/revb.mk.
 MUTANTS_DIR := build/formal/mutants
 MUTANTS_SRC := $(MUTANTS_DIR)/src
+MUTANTS_REVB_SRC := $(MUTANTS_DIR)/src_revb
 MUTANTS := 18 96 7
+MUTANTS_REVB := 7
 MUTANTS_SBY := formal/mutants/mutants.sby
 
 .PHONY: prove-mutants prove-mutants-fault mutants-sources
 
 # SOURCES
-# The miter reads the partition's own file list.
-mutants-sources:
-	@rm -rf $(MUTANTS_SRC) $(addprefix $(MUTANTS_DIR)/mutant,$(MUTANTS))
+# The miter reads the partition's own file list, and that of designs/bfe_part_revb.json for revision B.
+mutants-sources: $(REVB_DIR)/rtl/.patched
+	@rm -rf $(MUTANTS_SRC) $(MUTANTS_REVB_SRC) $(addprefix $(MUTANTS_DIR)/mutant,$(MUTANTS)) \
+		$(foreach mutant,$(MUTANTS_REVB),$(MUTANTS_DIR)/mutant$(mutant)revb)
 	@mkdir -p $(MUTANTS_SRC)/rtl
 	@cp $(RTL_FILES) $(MUTANTS_SRC)/rtl/
 	@printf 'rtl/%s\n' $(notdir $(RTL_FILES)) > $(MUTANTS_SRC)/files.f
@@ -20,6 +24,14 @@ mutants-sources:
 		mkdir -p $(MUTANTS_DIR)/mutant$$mutant/rtl; \
 		cp rtl/bfe_part.sv rtl/bfe_bmac_way.sv $(MUTANTS_DIR)/mutant$$mutant/rtl/; \
 		patch -s -p1 -d $(MUTANTS_DIR)/mutant$$mutant < formal/mutants/mutant$$mutant.patch || exit 1; \
+	done
+	@mkdir -p $(MUTANTS_REVB_SRC)/rtl
+	@cp $(REVB_RTL_FILES) $(MUTANTS_REVB_SRC)/rtl/
+	@printf 'rtl/%s\n' $(notdir $(REVB_RTL_FILES)) > $(MUTANTS_REVB_SRC)/files.f
+	@for mutant in $(MUTANTS_REVB); do \
+		mkdir -p $(MUTANTS_DIR)/mutant$${mutant}revb/rtl; \
+		cp $(REVB_DIR)/rtl/bfe_part.sv $(REVB_DIR)/rtl/bfe_bmac_way.sv $(MUTANTS_DIR)/mutant$${mutant}revb/rtl/; \
+		patch -s -p1 -d $(MUTANTS_DIR)/mutant$${mutant}revb < formal/mutants/mutant$$mutant.patch || exit 1; \
 	done
 
 # task, exit status and result that it must end with
@@ -34,16 +46,18 @@ endef
 
 # PROOFS
 # Every proof must pass. Mutants 18 and 96 are proved with abc scorr and then pdr. Mutant 7 is proved by
-# k-induction together with the lemmas in the miter, because pdr does not converge on that miter. A
-# cover run on each miter shows that a lookup result and a configuration answer leave the copies under the
-# same assumptions.
+# k-induction together with the lemmas in the miter, on both revisions, because pdr does not converge on
+# that miter. A cover run on each miter shows that a lookup result and a configuration answer leave the
+# copies under the same assumptions.
 prove-mutants: mutants-sources
 	$(call run_mutant_task,prove18,0,PASS)
 	$(call run_mutant_task,prove96,0,PASS)
 	$(call run_mutant_task,prove7,0,PASS)
+	$(call run_mutant_task,prove7revb,0,PASS)
 	$(call run_mutant_task,cover18,0,PASS)
 	$(call run_mutant_task,cover96,0,PASS)
 	$(call run_mutant_task,cover7,0,PASS)
+	$(call run_mutant_task,cover7revb,0,PASS)
 
 # FAULT TEST
 # Without the rule that no descriptor follows another on the next cycle, every miter must find a difference,
@@ -52,4 +66,5 @@ prove-mutants-fault: mutants-sources
 	$(call run_mutant_task,fault18,2,FAIL)
 	$(call run_mutant_task,fault96,2,FAIL)
 	$(call run_mutant_task,fault7,2,FAIL)
+	$(call run_mutant_task,fault7revb,2,FAIL)
 	@echo "every miter finds a difference on back-to-back descriptors"
