@@ -64,20 +64,18 @@ sign-off command:
   wire of the base top (0 cells added, removed, resized or moved, 0 nets
   rerouted), and its `levels` check on run part-10-revb.
 
-signoff/pending is empty. Release 1.0 is not yet declared. Its run of `make
--j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`7546c8d` into an empty build folder started at 19:33 UTC on 2026-12-26
-(runs/release-1.0.rst); a first start of the same run at `e1c05c8` ended
-when the machine was replaced, and nothing of it is carried over. The run
-rebuilt the partition and revision B of the partition with the same figures
-as runs part-09 and part-10-revb, and both partition configurations gave
-SIGNOFF PASS under `--release`. It built the top, with the same third ECO
-round as run top-17, and revision B of the top, and then stopped on a fault
-in make's stamp list for the top sign-off, mended in `d1ae4ed`. Resumed from
-its stamps at that commit, it made no stage again. When this was written
-the top's sign-off was running; the sign-off of revision B of the top, our
-own checks at the top and the hand-off had not finished. The figures below
-therefore still come from the runs that each row names.
+signoff/pending is empty. Release 1.0 is not yet declared. Its run, `make
+-j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout into an empty
+build folder (runs/release-1.0.rst), was started for the third time at
+03:19 UTC on 2026-12-27, at commit `7c3cc84`. The machine was replaced
+during each of the first two starts, and their build folders went with it,
+so nothing of them is carried over. The third start rebuilt the partition
+and revision B of the partition with the same figures as runs part-09 and
+part-10-revb, and both partition configurations gave SIGNOFF PASS under
+`--release`. When this was written the top's build was in its third ECO
+round, which had printed the same repairs as run top-17. The two top
+sign-offs and `make handoff` had not run. The figures below therefore still
+come from the runs that each row names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -131,9 +129,10 @@ Every open item stands in signoff/pending with its figure. Known weaknesses:
   way's result gate held at 1) survive the sign-off mutant checks. Each
   changes the ports only on back-to-back descriptors, which the interface
   forbids. `make prove-mutants` proves all three equivalent to the design
-  under that rule without a depth bound, from an all-zero start state only
-  (doc/plan.rst, "Surviving mutants"), and `make prove-mutants-fault` shows
-  each miter finding a difference without the rule.
+  under that rule without a depth bound, the top's on both revisions, from
+  an all-zero start state only (doc/plan.rst, "Surviving mutants"). `make
+  prove-mutants-fault` shows each miter finding a difference without the
+  rule.
 
 ## Build and test
 
@@ -165,16 +164,17 @@ its inputs, so a second invocation resumes where the first stopped. Every
 tool run is logged with its wall time and peak memory in build/stages.tsv.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars.
 
-On this machine (15 cores, 47 GB) the partition takes about an hour from
-synthesis to its views, and each partition sign-off about 13 minutes. The
-top's build takes about 4 h 25 min from the partition's views (detailed
-route 50 minutes, the three ECO rounds 52, 64 and 59 minutes), and each top
-sign-off about two hours, one after the other (runs/release-1.0.rst). The
-whole is longer than one working session. It may be stopped at any point
-and resumed by giving the same command again in the same folder: stages and
-passes whose stamped inputs are unchanged are not made again, and a stage
-that was cut off before it wrote its output is made again in full. The
-release run was resumed so once.
+On a machine of 15 cores and 47 GB the partition takes 1 h to 1 h 10 min
+from synthesis to its views, and each partition sign-off 12 to 16 minutes.
+The top's build takes 4 h 25 min or more from the partition's views
+(detailed route 50 to 68 minutes, each of the three ECO rounds 52 to 66
+minutes), and each top sign-off about two hours, one after the other
+(runs/release-1.0.rst). The whole is about nine hours, longer than one
+working session. It may be stopped at any point and resumed by giving the
+same command again in the same folder: stages and passes whose stamped
+inputs are unchanged are not made again, and a stage that was cut off
+before it wrote its output is made again in full. It can resume only where
+the build folder is kept, so a release run must stay on one machine.
 
 Our own checks are the scan shift through every chain at both levels (`make
 scan-shift`, `top-scan-shift`, and `revb-scan` for revision B), the netlist
