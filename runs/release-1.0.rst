@@ -139,7 +139,7 @@ partition configurations.
 Not yet run
 -----------
 
-When this was written, at 08:40 UTC, the top's third ECO round was routing. Still to come: the top's final
+When this was written, at 08:35 UTC, the top's third ECO round was routing. Still to come: the top's final
 stage, GDS and views, revision B of the top, the top's sign-off under ``--release``, our own checks at the
 top (targets, four-state, top scan shift and flat timing of both revisions), the sign-off of revision B of
 the top, and ``make handoff``. At the second start's pace that is about five hours more, since each top
