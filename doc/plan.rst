@@ -347,11 +347,56 @@ answer under the same assumptions. Without the spacing rule, ``make
 prove-mutants-fault`` finds a difference for both: mutant 96 on ``res_data``
 at cycle 11, and mutant 18 in the B-MAC and ECT macro accesses at cycle 5.
 
-The proof has one limit. Registers without a reset are covered only at the
-values that traffic can reach from the all-zero start, not from any power-up
-state. A version with an arbitrary common start state did not close in 35
-minutes (2 of 14 properties proved), so that case rests on the argument
-above.
+The zero start covers registers without a reset only at the values that
+traffic can reach from it. ``make prove-mutants-arbitrary``
+(``formal/mutants/arbitrary.sby``) proves the same four miters, the two
+above and the top's mutant 7 on both revisions (below), from an arbitrary
+power-up state. Every register of the original starts at a free value, and
+``common_start.py`` gives each flop of the mutant the value of the
+original's flop of the same name in the first cycle, so both copies start
+from one state. The macros' contents and outputs start alike too. Before the
+first reset the copies can read different rows (mutant 18 does), so writes
+are compared from power-up on and every access from the first reset on. The
+mutant takes the original's read data only after an edge at which both
+copies accessed the macro alike, and free data otherwise.
+
+A register that a mutation reaches holds a stale value after the reset, and
+the copies disagree on it. The miter therefore adds lemmas
+(``ARBITRARY_LEMMAS``), each an assertion proved with the comparison and none
+assumed. They compare every such register only at the stages that read it
+(the I-SID words at stage 2 for a lookup or an I-SID read, the B-MAC words
+and results at stages 5 to 7, the select stage's flags at stages 7 and 8)
+and state that the stage flags are clear next to a descriptor. The same set
+holds for all four mutants, and mutant 96 adds one for its early load of
+``p8_config``.
+
+ABC (scorr with a conflict limit of 100000, then pdr) proves every lemma,
+the ports and the macro accesses without a depth bound. A cover run on each
+miter reaches a lookup result and a configuration answer. Without the
+spacing rule and the lemmas, ``make prove-mutants-arbitrary-fault`` finds a
+difference in each miter. Pdr does not look for the shortest trace, so the
+cycle of that difference can change from run to run.
+
+The table gives run mutants-any-01 of both targets, on 2026-12-27 (one thread
+each, peak 395 MB).
+
+=========  =========  ===========================================
+Miter      Proved in  Difference without the spacing rule
+=========  =========  ===========================================
+18         247 s      B-MAC and ECT accesses at cycle 7
+96         31 s       ``res_data`` at cycle 11
+7          37 s       ``res_data`` at cycle 12
+7, rev. B  37 s       ``res_data`` at cycle 12
+=========  =========  ===========================================
+
+Two cases are still not proved:
+
+- Registers with a reset start from the common state as well, not
+  independently. With different pointers in the write queue the copies
+  write different words before the reset, and their tables then agree again
+  only after a reset long enough for the fill to reach all 256 rows, which
+  the miter does not model.
+- ``scan_en`` is held at 0, as in the zero-start proof.
 
 The top-level mutant check leaves one more survivor, mutant 7 of the top
 (mutant 8 of revision B's top). It holds the test enable of the result gate
@@ -384,8 +429,8 @@ With these, k-induction (smtbmc with Yices, depth 2) proves the miter
 without a depth bound in about 4 minutes, and a cover run reaches a lookup
 result and a configuration answer. Without the spacing rule, ``make
 prove-mutants-fault`` finds a difference on ``res_data`` at cycle 11, in a
-configuration answer to a B-MAC read of way 0. The start-state limit above
-applies to this proof as well.
+configuration answer to a B-MAC read of way 0. The arbitrary-start proof
+above covers this miter too.
 
 Revision B's top keeps the same survivor. Its proof (``prove7revb``) builds
 both copies from revision B's patched RTL. There the fallback flag and the

@@ -9,8 +9,9 @@ MUTANTS_REVB_SRC := $(MUTANTS_DIR)/src_revb
 MUTANTS := 18 96 7
 MUTANTS_REVB := 7
 MUTANTS_SBY := formal/mutants/mutants.sby
+MUTANTS_ARBITRARY_SBY := formal/mutants/arbitrary.sby
 
-.PHONY: prove-mutants prove-mutants-fault mutants-sources
+.PHONY: prove-mutants prove-mutants-fault prove-mutants-arbitrary prove-mutants-arbitrary-fault mutants-sources
 
 # SOURCES
 # The miter reads the partition's own file list, and that of designs/bfe_part_revb.json for revision B.
@@ -34,10 +35,10 @@ mutants-sources: $(REVB_DIR)/rtl/.patched
 		patch -s -p1 -d $(MUTANTS_DIR)/mutant$${mutant}revb < formal/mutants/mutant$$mutant.patch || exit 1; \
 	done
 
-# task, exit status and result that it must end with
+# task, exit status, result that it must end with, and the sby file if not the zero-start one
 define run_mutant_task
-	@echo "sby $(MUTANTS_SBY) $(1)"
-	@$(TIMED) $(1) sby -f -j 1 -d $(MUTANTS_DIR)/$(1) $(MUTANTS_SBY) $(1) > $(MUTANTS_DIR)/$(1).log 2>&1; \
+	@echo "sby $(or $(4),$(MUTANTS_SBY)) $(1)"
+	@$(TIMED) $(1) sby -f -j 1 -d $(MUTANTS_DIR)/$(1) $(or $(4),$(MUTANTS_SBY)) $(1) > $(MUTANTS_DIR)/$(1).log 2>&1; \
 		status=$$?; grep -E 'summary: |DONE' $(MUTANTS_DIR)/$(1).log; \
 		grep -P '\t$(1)\t' $${STAGE_LOG:-build/stages.tsv} | tail -1 | awk -F '\t' '{print "  wall " $$4 " s, peak " $$5 " MB"}'; \
 		test $$status -eq $(2) && grep -q 'DONE ($(3), rc=$(2))' $(MUTANTS_DIR)/$(1).log \
@@ -68,3 +69,24 @@ prove-mutants-fault: mutants-sources
 	$(call run_mutant_task,fault7,2,FAIL)
 	$(call run_mutant_task,fault7revb,2,FAIL)
 	@echo "every miter finds a difference on back-to-back descriptors"
+
+# ARBITRARY START
+# The same miters from a free start state that both copies share. Lemmas in the miter compare each register that
+# a mutation reaches at the stages that read it, and abc proves them with the ports from the first reset on
+# (scorr, then pdr). The fault runs leave out the lemmas and the spacing rule, and pdr must find a difference.
+prove-mutants-arbitrary: mutants-sources
+	$(call run_mutant_task,prove18any,0,PASS,$(MUTANTS_ARBITRARY_SBY))
+	$(call run_mutant_task,prove96any,0,PASS,$(MUTANTS_ARBITRARY_SBY))
+	$(call run_mutant_task,prove7any,0,PASS,$(MUTANTS_ARBITRARY_SBY))
+	$(call run_mutant_task,prove7revbany,0,PASS,$(MUTANTS_ARBITRARY_SBY))
+	$(call run_mutant_task,cover18any,0,PASS,$(MUTANTS_ARBITRARY_SBY))
+	$(call run_mutant_task,cover96any,0,PASS,$(MUTANTS_ARBITRARY_SBY))
+	$(call run_mutant_task,cover7any,0,PASS,$(MUTANTS_ARBITRARY_SBY))
+	$(call run_mutant_task,cover7revbany,0,PASS,$(MUTANTS_ARBITRARY_SBY))
+
+prove-mutants-arbitrary-fault: mutants-sources
+	$(call run_mutant_task,fault18any,2,FAIL,$(MUTANTS_ARBITRARY_SBY))
+	$(call run_mutant_task,fault96any,2,FAIL,$(MUTANTS_ARBITRARY_SBY))
+	$(call run_mutant_task,fault7any,2,FAIL,$(MUTANTS_ARBITRARY_SBY))
+	$(call run_mutant_task,fault7revbany,2,FAIL,$(MUTANTS_ARBITRARY_SBY))
+	@echo "every miter finds a difference on back-to-back descriptors from an arbitrary start"

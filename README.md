@@ -130,9 +130,11 @@ Every open item stands in signoff/pending with its figure. Known weaknesses:
   changes the ports only on back-to-back descriptors, which the interface
   forbids. `make prove-mutants` proves all three equivalent to the design
   under that rule without a depth bound, the top's on both revisions, from
-  an all-zero start state only (doc/plan.rst, "Surviving mutants"). `make
-  prove-mutants-fault` shows each miter finding a difference without the
-  rule.
+  an all-zero start state, and `make prove-mutants-arbitrary` does so from
+  an arbitrary start state common to both copies (doc/plan.rst, "Surviving
+  mutants"). `make prove-mutants-fault` and `make
+  prove-mutants-arbitrary-fault` show each miter finding a difference
+  without the rule.
 
 ## Build and test
 
