@@ -186,8 +186,9 @@ timing of the whole block in sta for both revisions (`scripts/flat_sta.tcl`)
 and the four-state simulation. Each has a fault target that shows it
 refusing a bad input made by a script in tests/cases/. No test input comes
 from elsewhere, so tests/fixtures/ does not exist. Outside `make signoff`,
-`make prove-mutants` runs the mutant proofs and `make top-drc-window` the
-routing-marker trace.
+`make prove-mutants` and `make prove-mutants-arbitrary` run the mutant
+proofs from the zero and from an arbitrary start state, and `make
+top-drc-window` the routing-marker trace.
 
 `make handoff` collects into build/handoff/REVISION/LEVEL/ (REVISION `base`
 or `revb`, LEVEL `bfe_part` or `bfe_top`) the routed database (odb and DEF),
