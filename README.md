@@ -66,16 +66,17 @@ sign-off command:
 
 signoff/pending is empty. Release 1.0 is not yet declared. Its run, `make
 -j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout into an empty
-build folder (runs/release-1.0.rst), was started for the third time at
-03:19 UTC on 2026-12-27, at commit `7c3cc84`. The machine was replaced
-during each of the first two starts, and their build folders went with it,
-so nothing of them is carried over. The third start rebuilt the partition
-and revision B of the partition with the same figures as runs part-09 and
-part-10-revb, and both partition configurations gave SIGNOFF PASS under
-`--release`. When this was written the top's build was in its third ECO
-round, which had printed the same repairs as run top-17. The two top
-sign-offs and `make handoff` had not run. The figures below therefore still
-come from the runs that each row names.
+build folder (runs/release-1.0.rst), was started for the fourth time at
+08:54 UTC on 2026-12-27, at commit `2d08f23`. The machine was replaced
+during each of the first three starts, and their build folders went with
+it, so nothing of them is carried over. The fourth start rebuilt the
+partition and revision B of the partition with the same figures as runs
+part-09 and part-10-revb, and both partition configurations gave SIGNOFF
+PASS under `--release`. When this was written the top's build was in
+its third ECO round, after two rounds that printed the same repairs as
+run top-16. The two top sign-offs, our own checks at the top and `make
+handoff` had not run. The figures below therefore still come from the runs
+that each row names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -166,17 +167,17 @@ its inputs, so a second invocation resumes where the first stopped. Every
 tool run is logged with its wall time and peak memory in build/stages.tsv.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars.
 
-On a machine of 15 cores and 47 GB the partition takes 1 h to 1 h 10 min
-from synthesis to its views, and each partition sign-off 12 to 16 minutes.
-The top's build takes 4 h 25 min or more from the partition's views
-(detailed route 50 to 68 minutes, each of the three ECO rounds 52 to 66
-minutes), and each top sign-off about two hours, one after the other
-(runs/release-1.0.rst). The whole is about nine hours, longer than one
-working session. It may be stopped at any point and resumed by giving the
-same command again in the same folder: stages and passes whose stamped
-inputs are unchanged are not made again, and a stage that was cut off
-before it wrote its output is made again in full. It can resume only where
-the build folder is kept, so a release run must stay on one machine.
+On a machine of 15 cores and 47 GB the partition takes 1 h to 1 h 22 min
+from synthesis to its views, and each partition sign-off 12 to 21 minutes.
+The top's build took 4 h 25 min from the partition's views in the second
+start (detailed route 50 to 78 minutes in the starts so far, each ECO round
+52 to 68 minutes), and each top sign-off about two hours, one after the other
+(runs/release-1.0.rst). The whole is nine to an estimated eleven and a half hours,
+longer than one working session. It may be stopped at any point and resumed
+by giving the same command again in the same folder: stages and passes whose
+stamped inputs are unchanged are not made again, and a stage that was cut
+off before it wrote its output is made again in full. It can resume only
+where the build folder is kept, so a release run must stay on one machine.
 
 Our own checks are the scan shift through every chain at both levels (`make
 scan-shift`, `top-scan-shift`, and `revb-scan` for revision B), the netlist
