@@ -60,11 +60,12 @@ Top, global route                       27 min 3 s     3.3 GB       19 min 48 s
 Top, detailed route                     77 min 54 s    19.8 GB      67 min 55 s    0 violations
 Top, ECO round one                      67 min 31 s    22.5 GB      66 min 32 s    every net routed again
 Top, ECO round two                      64 min 3 s     22.3 GB      62 min 22 s    every net routed again
-Top, ECO round three                    running                     cut off
-Top, final                              to come
-Top, GDS and views                      to come                                    side by side
-Revision B of the top, database         to come
-Revision B of the top, GDS and views    to come                                    side by side
+Top, ECO round three                    44 min 28 s    22.2 GB      cut off        62 nets routed again
+Top, final                              2 min 8 s      7.5 GB
+Top, GDS and views                      58 s           3.8 GB                      side by side
+Revision B of the top, database         2 min 10 s     5.8 GB
+Revision B of the top, GDS and views    1 min 33 s     3.8 GB                      side by side
+Top sign-off (``--release``)            running                                    from 15:28
 ======================================  =============  ===========  =============  ==============================
 
 In wall-clock time the partition took 1 h 22 min from synthesis to its views (08:54 to 10:16 UTC), against
@@ -84,7 +85,11 @@ The ECO rounds printed the same repairs as runs top-16 and top-17::
    ECO: 83 new or resized cells
    ECO: 32721 nets routed again
 
-Each top ECO round is followed by an extraction of under a minute, which the table leaves out.
+The third round printed the same repairs as run top-17 and the third start (19 signal repeaters, 1 clock
+net split, 11 hold buffers, 31 cells, 62 nets routed again) and took 44 minutes. The top's build ended with
+its views at 15:24 UTC, in 5 h 8 min from the partition's views, and revision B of the top had its database
+and views at 15:28. Each top ECO round is followed by an extraction of under a minute, which the table
+leaves out.
 
 Verdicts
 --------
@@ -148,11 +153,19 @@ figure to within 2% of runs/signoff.csv, passed at both partition configurations
 Not yet run
 -----------
 
-When this was written, at 14:40 UTC, the top's third ECO round had started (14:36). Still to come: that
-round, the top's final stage, GDS and views, revision B of the top, the top's sign-off under ``--release``,
-our own checks at the top (targets, four-state, top scan shift and flat timing of both revisions), the
-sign-off of revision B of the top, and ``make handoff``. At this start's pace that is about five and a half
-hours more: an hour for the third round, a few minutes for the views and revision B's database, and about two
-hours for each top sign-off, the two one after the other. The whole run would then take about eleven and a
-half hours on this machine, longer than a working session, so it ends only if its build folder is still there
-when the same command is given again.
+When this was written, at 15:45 UTC, the top's sign-off under ``--release`` had run since 15:28, and our own
+checks at the top ran beside it. The target checks had passed at both levels, with the top's figures of run
+top-17, and refused their bad inputs::
+
+   TARGETS CHECK part PASS
+   PASS port_skew: 1688 port registers (1168 behind input pins), SS mean of all registers 727.8 ps, port
+        registers 707.3 to 731.5 (spread 24.2), 0 of 1688 beyond; FF mean of all registers 446.1 ps, port
+        registers 427.1 to 450.6 (spread 23.5), 0 of 1688 beyond, at most 47.05 ps from the mean
+   TARGETS CHECK top PASS
+   check_targets refused the bad input of slvt_share
+   check_targets refused the bad input of utilisation
+
+Still to come: the rest of our own checks (four-state, top scan shift and flat timing of both revisions),
+the top's sign-off, which takes about two hours, the sign-off of revision B of the top after it, and ``make
+handoff``. That is about four hours more, and the whole run about eleven hours on this machine, longer than
+a working session. It ends only if its build folder is still there when the same command is given again.

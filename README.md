@@ -72,10 +72,11 @@ during each of the first three starts, and their build folders went with
 it, so nothing of them is carried over. The fourth start rebuilt the
 partition and revision B of the partition with the same figures as runs
 part-09 and part-10-revb, and both partition configurations gave SIGNOFF
-PASS under `--release`. When this was written the top's build was in
-its third ECO round, after two rounds that printed the same repairs as
-run top-16. The two top sign-offs, our own checks at the top and `make
-handoff` had not run. The figures below therefore still come from the runs
+PASS under `--release`. The top and revision B of the top were built again,
+and the third ECO round printed the same repairs as run top-17. When this
+was written the top's sign-off was running, with our own checks beside it.
+Neither top sign-off had finished, and the rest of our own checks and
+`make handoff` had not run. The figures below therefore still come from the runs
 that each row names.
 
 | Target | Specification | Measured | Run |
@@ -169,10 +170,10 @@ tool run is logged with its wall time and peak memory in build/stages.tsv.
 
 On a machine of 15 cores and 47 GB the partition takes 1 h to 1 h 22 min
 from synthesis to its views, and each partition sign-off 12 to 21 minutes.
-The top's build took 4 h 25 min from the partition's views in the second
-start (detailed route 50 to 78 minutes in the starts so far, each ECO round
-52 to 68 minutes), and each top sign-off about two hours, one after the other
-(runs/release-1.0.rst). The whole is nine to an estimated eleven and a half hours,
+The top's build takes 4 h 25 min to 5 h 8 min from the partition's views
+(detailed route 50 to 78 minutes, the two full ECO rounds 52 to 68 minutes
+each, and the third 44 to 59), and each top sign-off about two hours, one after the other
+(runs/release-1.0.rst). The whole is nine to about eleven hours,
 longer than one working session. It may be stopped at any point and resumed
 by giving the same command again in the same folder: stages and passes whose
 stamped inputs are unchanged are not made again, and a stage that was cut
