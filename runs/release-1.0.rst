@@ -153,7 +153,7 @@ figure to within 2% of runs/signoff.csv, passed at both partition configurations
 Not yet run
 -----------
 
-When this was written, at 15:45 UTC, the top's sign-off under ``--release`` had run since 15:28, and our own
+When this was written, at 16:20 UTC, the top's sign-off under ``--release`` had run since 15:28, and our own
 checks at the top ran beside it. The target checks had passed at both levels, with the top's figures of run
 top-17, and refused their bad inputs::
 
@@ -165,7 +165,19 @@ top-17, and refused their bad inputs::
    check_targets refused the bad input of slvt_share
    check_targets refused the bad input of utilisation
 
-Still to come: the rest of our own checks (four-state, top scan shift and flat timing of both revisions),
-the top's sign-off, which takes about two hours, the sign-off of revision B of the top after it, and ``make
-handoff``. That is about four hours more, and the whole run about eleven hours on this machine, longer than
+By 16:19 the four-state check and the top scan shift of both revisions had passed as well, each refusing
+its bad input, and flat timing had started::
+
+   FOURSTATE PASS
+   FOURSTATE FAIL cycle 307 (after release): p0_res_valid is x
+   the four-state check refused the missing reset
+   netlists hold 4330 + 8 x 3245 = 30290 scan flops, the chains hold 30290
+   SCAN PASS
+   chain 11: 1894 flops, 65 bits checked, 34 wrong, first after 1894 cycles FAIL
+   the top shift test refused the cut of chain 11
+   netlists hold 4330 + 8 x 3246 = 30298 scan flops, the chains hold 30298    (revision B)
+   SCAN PASS
+
+Still to come: flat timing of both revisions, the top's sign-off, which takes about two hours, the sign-off of revision B of the top after it, and ``make
+handoff``. That is about three and a half hours more, and the whole run about eleven hours on this machine, longer than
 a working session. It ends only if its build folder is still there when the same command is given again.
