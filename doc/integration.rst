@@ -19,7 +19,9 @@ both revisions at both levels into build/handoff/REVISION/LEVEL/, with
 REVISION ``base`` or ``revb`` and LEVEL ``bfe_part`` or ``bfe_top``. Every
 file comes from the final databases and the sign-off runs that passed on
 them, and ``build/handoff/manifest.tsv`` lists each one with its size,
-SHA-256 and the make target that made it.
+SHA-256 and the make target that made it. In run release-1.0 it collected
+100 files, 25 in each of the four folders, after SIGNOFF PASS under
+``--release`` at all four configurations.
 
 ==============================  ==================================================
 File                            Content
@@ -95,7 +97,8 @@ Port                     Delay outside the block     Mode
 ``scan_out*``, output    3.0 ns before the edge      ``shift`` (100 MHz)
 =======================  ==========================  ====================
 
-Clock insertion delay from the ``clk`` pin, run top-17:
+Clock insertion delay from the ``clk`` pin, run release-1.0 (sign-off ``clocks`` and ``make
+check-targets-top``; revision B of the top has the same clock tree):
 
 =======  ===============================  ====================================
 Corner   Mean arrival, all registers      Port registers
@@ -107,7 +110,7 @@ FF       446.1 ps                         427.1 to 450.6 ps
 The chip's tree must deliver ``clk`` to the block pin so that these arrivals
 line up with the ingress processor's own registers. Within the block, none of
 the 1,688 port registers lies more than 47.05 ps from the mean (``make
-check-targets-top``, run top-17).
+check-targets-top``, run release-1.0).
 
 Clock and reset
 ---------------
@@ -143,12 +146,13 @@ since their drops add: 1% to the partition and 2% to the top. Power is
 taken from the testbench's sustained workload, with each 256x128 SRAM at
 1.4 mW and each 256x64 at 0.9 mW.
 
-============  ========  ========  ========  =====  =======
-Level         Power     VDD drop  VSS drop  Limit  Run
-============  ========  ========  ========  =====  =======
-``bfe_part``  49.3 mW   0.60%     0.65%     1%     part-09
-``bfe_top``   419.6 mW  1.08%     1.16%     2%     top-17
-============  ========  ========  ========  =====  =======
+=====================  ========  ========  ========  =====  ===========
+Level                  Power     VDD drop  VSS drop  Limit  Run
+=====================  ========  ========  ========  =====  ===========
+``bfe_part``           49.3 mW   0.60%     0.66%     1%     release-1.0
+``bfe_part``, rev. B   49.4 mW   0.60%     0.66%     1%     release-1.0
+``bfe_top``            419.6 mW  1.08%     1.16%     2%     release-1.0
+=====================  ========  ========  ========  =====  ===========
 
 The top's figure holds the eight partitions' power (394.7 mW of it). The
 drops were computed with 140 bumps, 70 on each rail, one on the M9 strap of
@@ -180,8 +184,9 @@ Revision B adds one register to each even chain. The exact length of each
 chain is written by ``make top-scan-shift`` into
 build/checks/scan_top/scan_chains.txt. That target shifts a random stream
 through all 16 chains of the final netlists in Icarus and checks every bit at
-``scan_out`` (run top-17: 0 wrong bits in 16 chains, and the same for
-revision B in build/checks/scan_top_revb/), and ``make top-scan-shift-fault``
+``scan_out`` (run release-1.0: 0 wrong bits in 16 chains with 30,290
+flops, and in revision B's 16 chains with 30,298 flops, written to
+build/checks/scan_top_revb/), and ``make top-scan-shift-fault``
 shows it refusing a netlist with chain 11 cut.
 
 Revision B
@@ -206,10 +211,12 @@ Not checked, estimates and known weaknesses
 
 - Every timing figure through an SRAM is an estimate (typical-only view).
 - The top's hold margin is small: +4.1 ps at FF in sign-off and +3.4 ps in
-  flat timing (run top-17). The partition's own is +3.7 ps (run part-09).
+  flat timing (run release-1.0, both revisions). The partition's own is
+  +3.7 ps, and revision B's +3.8 ps (run release-1.0).
 - The 5% derate on the partition's hold arcs scales the whole arc, so it
   covers the partition's clock tree but undercounts a long data path inside
-  it. Flat timing judges the boundary, and passes (run top-17).
+  it. Flat timing judges the boundary, and passes (run release-1.0, both
+  revisions, both modes).
 - check_drc on the top's databases reports markers on router patches west of
   x = 125 um that move with the gcell grid. In the window that was traced
   they come from check_drc's block loading, and the GDS and the kit's deck

@@ -41,3 +41,7 @@ top-16,2026-12-26,ECO round two and final (GDS and views); partition hold arcs d
 top-17,2026-12-26,ECO round three and final (GDS and views); sign-off routing check finds check_drc markers,4.4,0.0,2.7,0,0,267860,31211
 part-10-revb,2026-12-26,sign-off of revision B with its ECO goal (eco_cells_changed 109 of 200),11.0,0.0,3.8,0,0,3186,22760
 top-18-revb,2026-12-26,sign-off of revision B of the top on its own database with a frozen table (nothing changed),4.4,0.0,2.7,0,0,267860,31211
+release-1.0,2026-12-27,bfe_part sign-off under --release from a clean checkout (sign-off figures),19.6,0.0,3.7,0,0,3178,22666
+release-1.0,2026-12-27,bfe_part_revb sign-off under --release from a clean checkout (sign-off figures),11.0,0.0,3.8,0,0,3186,22760
+release-1.0,2026-12-27,bfe_top sign-off under --release from a clean checkout (sign-off figures; flow hold 2.7),4.4,0.0,4.1,0,0,267860,31211
+release-1.0,2026-12-27,bfe_top_revb sign-off under --release from a clean checkout (sign-off figures),4.4,0.0,4.1,0,0,267860,31211

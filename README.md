@@ -9,7 +9,7 @@ placed eight times (`u_part0` to `u_part7`, each with ten SEC-DED SRAMs at
 five B-MAC ways), and the top `bfe_top` with the pipe ports, spine,
 configuration decoder, read-back merge and counters.
 
-![Top level after routing (run top-17)](runs/top-17-route.png)
+![Top level after routing (run release-1.0)](runs/release-1.0-top.png)
 
 The specification is in doc/: the plan (structure, floorplan, clocking),
 the interface (everything seen at the ports, bit by bit), the integration
@@ -32,86 +32,81 @@ that called for it: the result port register loads every cycle (run top-09),
 and the counter flags lost a redundant reset (run top-12). Neither changed
 the partition, and the top's outline does not depend on its own cell area.
 
-## Status
+## Status: Release 1.0
 
-Figures come from the scripts of commit `0610b9a` (run top-17, on run
-top-16's first two ECO rounds), `a911d26` (runs part-09 and top-16),
-`e823378` (revision B of the partition, run part-08-revb-2) and `c291552`
-(revision B sign-offs on its own top database, runs part-10-revb and
-top-18-revb), as recorded in the commit after each. Both levels were rebuilt
-from a clean checkout on a new machine in run part-09 and run top-16.
-`e26ab38` holds the bench, coverage, mutant and four-state figures of the
-frozen RTL. Earlier runs name their commits in their records.
+Release 1.0 is commit `2d08f23`. Run release-1.0 (runs/release-1.0.rst)
+built it from a fresh clone into an empty build folder with one command,
+`make -j4 signoff SIGNOFF_FLAGS=--release`, and every figure in the table
+below comes from that run. It was started for the fourth time at 08:54 UTC on
+2026-12-27, after the machine had been replaced during each of the first
+three starts. The same command, given again in the same folder at 16:26,
+went on from the run's stamps and ended at 19:23 UTC on the same day.
 
-Both levels of both revisions are signed off, each by its own run of the
-sign-off command:
+All four configurations give SIGNOFF PASS under `--release`, so nothing is
+left open at any of them:
 
-- `signoff/bfe_part.toml` gives SIGNOFF PASS on the partition's routed
-  database (run part-09), and `signoff/bfe_top.toml` on the top's (run
-  top-17, 29 checks, both modes), with its `levels` check on the partition's
-  run. Flat timing of the whole block passes at both corners in both modes.
-- Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
-  patch of the frozen RTL, a netlist patch worked out against a new synthesis
-  and applied to the signed-off database, and a repair round.
-  `signoff/bfe_part_revb.toml` gives SIGNOFF PASS on its routed database with
-  its `[frozen]` table and its own goal of at most 200 cells added or moved
-  (run part-10-revb: 108 added, 1 moved).
-- Revision B of the top has its own database, the base top's final DEF read
-  back onto the revision B partition's abstract (`make revb-top-db`), since
-  that abstract is the base one to the byte. `signoff/bfe_top_revb.toml`
-  gives SIGNOFF PASS on that database (run top-18-revb, 30 checks), with a
-  `[frozen]` table that keeps every port, cell, place, clock-tree cell and
-  wire of the base top (0 cells added, removed, resized or moved, 0 nets
-  rerouted), and its `levels` check on run part-10-revb.
+- `bfe_part`: 29 checks (`signoff/bfe_part.toml`).
+- `bfe_part_revb`: 30 checks, with its `[frozen]` table and its own goal of
+  at most 200 cells added or moved (`signoff/bfe_part_revb.toml`).
+- `bfe_top`: 30 checks in both modes, with its `levels` check on the
+  partition's run (`signoff/bfe_top.toml`).
+- `bfe_top_revb`: 31 checks, with a `[frozen]` table that keeps every
+  port, cell, place, clock-tree cell and wire of the base top, and its
+  `levels` check on revision B of the partition (`signoff/bfe_top_revb.toml`).
 
-signoff/pending is empty. Release 1.0 is not yet declared. Its run, `make
--j4 signoff SIGNOFF_FLAGS=--release` from a clean checkout into an empty
-build folder (runs/release-1.0.rst), was started for the fourth time at
-08:54 UTC on 2026-12-27, at commit `2d08f23`. The machine was replaced
-during each of the first three starts, and their build folders went with
-it, so nothing of them is carried over. The fourth start rebuilt the
-partition and revision B of the partition with the same figures as runs
-part-09 and part-10-revb, and both partition configurations gave SIGNOFF
-PASS under `--release`. The top and revision B of the top were built again,
-and the third ECO round printed the same repairs as run top-17. When this
-was written the top's sign-off was running, with our own checks beside it.
-Neither top sign-off had finished, and the rest of our own checks and
-`make handoff` had not run. The figures below therefore still come from the runs
-that each row names.
+Our own checks passed in the same run, each refusing its bad input: scan
+shift at both levels of both revisions, the netlist and floorplan checks,
+the target checks at both levels, flat timing of both revisions, the
+four-state simulation and the new-flip-flop clock check of revision B.
+`make handoff` then collected both revisions at both levels (see "Build and
+test"). signoff/pending is empty.
 
-| Target | Specification | Measured | Run |
+Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
+patch of the frozen RTL, a netlist patch worked out against a new synthesis
+and applied to the signed-off database, and a repair round. Revision B of the
+top is the base top's final DEF read back onto the revision B partition's
+abstract (`make revb-top-db`), since that abstract is the base one to the
+byte. Both revisions ship.
+
+Every figure equals, to the digit given, that of the runs that the README
+named before the release (part-09, top-17, part-10-revb and top-18-revb).
+The table in runs/release-1.0.rst sets them side by side.
+
+| Target | Specification | Measured (run release-1.0) | Check |
 |---|---|---|---|
-| Throughput, all pipes gap-free | at least 4.25 per ns | 4.2508 per ns | bench `test=workload` |
-| Latency, descriptor to result | at most 17 cycles | 14 cycles | every bench run |
-| Bench at both levels | SIGNOFF lock, design, bench | pass | `make ci-bench` |
-| Mutants caught, top / partition | 26 of 30, 14 of 20 in control | top 29/30 and 20/20, partition 29/30 and 19/20 | `make ci-mutants` |
-| Line and branch coverage | 90% (from RTL freeze) | 100% and 100% at both levels | `make ci-bench` |
+| Throughput, all pipes gap-free | at least 4.25 per ns | 4.2508 per ns | sign-off `bench`, `goals` (`bfe_top`) |
+| Latency, descriptor to result | at most 17 cycles | 14 cycles | sign-off `bench`, `goals` (`bfe_top`) |
+| Bench at both levels | pass | pass, 15 of 15 items at each level | sign-off `bench` (`bfe_part`, `bfe_top`) |
+| Mutants caught, top / partition | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, partition 29 of 30 and 19 of 20 | sign-off `mutants` |
+| Line and branch coverage | 90% (from RTL freeze) | 100% and 100% at both levels | sign-off `coverage` |
 | Four-state simulation after reset | no control output unknown | none unknown (24 control bits, 1,096 cycles) | `make fourstate` |
-| Partition cells at first synthesis | about 22,000 | 14,433 at 5 ways | part-01 |
-| Partition utilisation | 52% of free area | 51.6% at the frozen outline | part-08 |
-| Partition full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | part-09 |
-| Partition setup / hold, routed | 0 ps or better | +19.6 ps / +3.7 ps | part-09 |
-| Partition IR drop, power | at most 1% | 0.66% at 49.3 mW | part-09 |
-| Top outline | 3:1, channels at most 12 um | 896.2 x 298.9 um (2.998), 11.6 um | `make check-targets-top` |
-| SLVT share per level | at most 28% | 0.9% / 1.7% | `make check-targets-*` |
-| Port register skew at the top | within 47.05 ps (5% of the period) of the mean arrival of all registers, as sign-off measures it | SS 707.3 to 731.5 ps against a mean of 727.8 ps, FF 427.1 to 450.6 ps against 446.1 ps, none of 1,688 beyond | top-17, `make check-targets-top` |
-| Top setup / hold, routed (partition views, hold arcs derated 5%) | 0 ps or better | +4.4 ps / +2.7 ps, sign-off `slack` PASS | top-17 |
-| Top slew, clock pins at TT / signal pins | at most 60 ps / 320 ps | worst register clock pin 55.9 ps at TT, signal 289.7 ps at SS; sign-off `clocks` and `electrical` PASS | top-17 |
-| Flat timing, whole block | 0 ps or better | setup +4.4 ps (SS), hold +3.4 ps (FF), PASS in both modes | top-17, `make flat-timing` |
-| Top routing | no overflow, no marker | 0 overflow, 0 markers after each ECO round; sign-off `routing` PASS | top-17 |
-| Top IR drop | at most 2% | 1.08% VDD, 1.16% VSS (sign-off `ir` PASS) | top-17 |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +4.4 ps, hold +4.1 ps at sign-off | top-17 |
-| Revision B, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, +11.0 ps / +3.8 ps | part-10-revb |
-| Revision B, partition ECO size (own goal) | at most 200 cells added or moved | 108 added and 1 moved (109); 14 removed, 13 resized, 476 nets rerouted | part-10-revb |
-| Revision B, new flip-flops on base clock leaves | every new flop on a base leaf net and buffer | 1 of 1 (`fallback$_DFF_P_` on `clknet_1_1__leaf_u_bmac_select.da_clk`); a flop on its own buffer is refused | `make check-revb-clock`, `check-revb-clock-fault` |
-| Revision B, scan | every register in a chain | partition 8 chains (chain 0 406 long), top 16 chains, 0 wrong bits; a cut chain is refused | `make revb-scan`, `revb-scan-fault`, `top-scan-shift` |
-| Revision B, flat timing | 0 ps or better | setup +4.4 ps (SS), hold +3.4 ps (FF), PASS in both modes | top-18-revb |
-| Revision B, top | SIGNOFF PASS, nothing of the top changed | SIGNOFF PASS, 30 checks, frozen 27 of 27 (0 cells added, removed, resized or moved, 0 nets rerouted), +4.4 ps / +4.1 ps | top-18-revb |
+| Cells, partition / top | about 22,000 / 14,000 (estimates) | partition 14,346 at synthesis and 22,666 placed; top 11,796 at synthesis and 31,211 placed | sign-off `size`, `placement` |
+| Partition utilisation | 52% of free area | 51.6% at the frozen outline | `make check-targets-part` |
+| Partition setup / hold, routed | 0 ps or better | +19.6 ps / +3.7 ps | sign-off `slack` (`bfe_part`) |
+| Partition IR drop, power | at most 1% | 0.655% at 49.3 mW | sign-off `ir`, `power` (`bfe_part`) |
+| Top outline | 3:1, channels at most 12 um | 896.184 x 298.890 um (2.9984), channels 11.628 um | `make check-targets-top` |
+| SLVT share per level | at most 28% | partition 0.9%, top 1.7% | `make check-targets-part`, `check-targets-top` |
+| Port register skew at the top | within 47.05 ps (5% of the period) of the mean arrival of all registers | SS 707.3 to 731.5 ps against a mean of 727.8 ps, FF 427.1 to 450.6 ps against 446.1 ps, none of 1,688 beyond | sign-off `clocks`, `make check-targets-top` |
+| Top setup / hold, routed (partition views, hold arcs derated 5%) | 0 ps or better | +4.4 ps (SS) / +4.1 ps (FF); the flow's own report +4.4 / +2.7 ps | sign-off `slack` (`bfe_top`) |
+| Top slew, register clock pins at TT / signal pins | at most 60 ps / 320 ps, 150 ps at partition inputs | 55.9 ps; worst against its limit 146.4 ps at a partition input (SS) | sign-off `clocks`, `electrical` |
+| Flat timing, whole block, both revisions | 0 ps or better | setup +4.4 ps (SS), hold +3.4 ps (FF), both modes, both revisions | `make flat-timing` |
+| Top routing | no overflow, no marker | 0 overflow at global route, 0 violations after detailed route and each ECO round, 0 opens and shorts | flow logs, sign-off `routing` |
+| Top IR drop, power | at most 2% | 1.08% VDD, 1.16% VSS at 419.6 mW | sign-off `ir`, `power` (`bfe_top`) |
+| Revision B, partition setup / hold | 0 ps or better | +11.0 ps / +3.8 ps, 49.4 mW, IR drop 0.661% | sign-off `slack`, `ir` (`bfe_part_revb`) |
+| Revision B, partition ECO size (own goal) | at most 200 cells added or moved | 108 added and 1 moved (109); 14 removed | sign-off `frozen`, `goals` (`bfe_part_revb`) |
+| Revision B, new flip-flops on base clock leaves | every new flop on a base leaf net and buffer | 1 of 1 (`fallback$_DFF_P_`); a flop on its own buffer is refused | `make check-revb-clock`, `check-revb-clock-fault` |
+| Revision B, scan | every register in a chain | partition 8 chains (chain 0 406 long), top 16 chains with 30,298 flops, 0 wrong bits; a cut chain is refused | `make revb-scan`, `top-scan-shift` |
+| Revision B, top | SIGNOFF PASS, nothing of the top changed | SIGNOFF PASS, 31 checks, frozen 27 of 27 (0 changes), +4.4 ps / +4.1 ps, 420.0 mW, IR drop 1.08% / 1.16% | sign-off (`bfe_top_revb`) |
 
-Every open item stands in signoff/pending with its figure. Known weaknesses:
+No sign-off item is open, and signoff/pending is empty. What is open is
+outside sign-off: the known weaknesses below, and the mutant proofs' two
+uncovered start cases (reset registers that start independently of each
+other, and `scan_en` other than 0). Known weaknesses, with figures from run
+release-1.0:
 
-- The top's hold margin is 2.7 ps at FF on the views and 3.4 ps flat, on
-  port input registers. The third ECO round repairs to 3 ps and keeps the
+- The top's hold margin is small: +4.1 ps at FF in sign-off, +2.7 ps in the
+  flow's own report on the views, and +3.4 ps in flat timing, on port input
+  registers. The third ECO round repairs to 3 ps and keeps the
   wires of unchanged nets; the first two rounds route every net again.
 - check_drc on the top's saved databases finds markers on router patches
   west of x = 125 um that move with the gcell grid. They were traced in one
@@ -172,8 +167,9 @@ On a machine of 15 cores and 47 GB the partition takes 1 h to 1 h 22 min
 from synthesis to its views, and each partition sign-off 12 to 21 minutes.
 The top's build takes 4 h 25 min to 5 h 8 min from the partition's views
 (detailed route 50 to 78 minutes, the two full ECO rounds 52 to 68 minutes
-each, and the third 44 to 59), and each top sign-off about two hours, one after the other
-(runs/release-1.0.rst). The whole is nine to about eleven hours,
+each, and the third 44 to 59), and each top sign-off 87 to 107 minutes
+(about 30 GB), one after the other. In run release-1.0 the whole took
+9 h 31 min of working time in two invocations (runs/release-1.0.rst),
 longer than one working session. It may be stopped at any point and resumed
 by giving the same command again in the same folder: stages and passes whose
 stamped inputs are unchanged are not made again, and a stage that was cut
