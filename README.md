@@ -59,7 +59,10 @@ shift at both levels of both revisions, the netlist and floorplan checks,
 the target checks at both levels, flat timing of both revisions, the
 four-state simulation and the new-flip-flop clock check of revision B.
 `make handoff` then collected both revisions at both levels (see "Build and
-test"). signoff/pending is empty.
+test"). signoff/pending is empty. CI (`.ci/run`, on a clean clone with an
+empty HOME) passed on the release commit `2d08f23` and on `672eb63`, which
+adds the release run's record and figures; later commits change README.md
+only.
 
 Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
 patch of the frozen RTL, a netlist patch worked out against a new synthesis
@@ -156,7 +159,7 @@ GDS and their hand-off views, runs the sign-off command on each of the four
 configurations (`bfe_part`, `bfe_part_revb`, `bfe_top`, `bfe_top_revb`), then
 our own checks, and ends with `make handoff`. Under `make -j4` the
 partition's sign-off and revision B of the partition run beside the top's
-build. The two top sign-offs hold about 28 GB each, so they run one after
+build. The two top sign-offs hold 29 to 33 GB each (run release-1.0), so they run one after
 the other and only after the top's last router. Each sign-off that passes
 leaves `build/signoff/NAME.pass`, and every stage is stamped by the content of
 its inputs, so a second invocation resumes where the first stopped. Every
@@ -168,7 +171,7 @@ from synthesis to its views, and each partition sign-off 12 to 21 minutes.
 The top's build takes 4 h 25 min to 5 h 8 min from the partition's views
 (detailed route 50 to 78 minutes, the two full ECO rounds 52 to 68 minutes
 each, and the third 44 to 59), and each top sign-off 87 to 107 minutes
-(about 30 GB), one after the other. In run release-1.0 the whole took
+(29 to 33 GB), one after the other. In run release-1.0 the whole took
 9 h 31 min of working time in two invocations (runs/release-1.0.rst),
 longer than one working session. It may be stopped at any point and resumed
 by giving the same command again in the same folder: stages and passes whose
