@@ -387,3 +387,4 @@ include scripts/eco_clock.mk
 include tests/scan_top.mk
 include scripts/drc_window.mk
 include formal/mutants/mutants.mk
+include scripts/correlate.mk

@@ -4,84 +4,175 @@ source flow/top/partitions.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
 
-# Two rounds: the first opens the routed database, the second the first round's, each with the parasitics
-# extracted from it. The second catches what the first round's own buffers and rerouting moved (run top-14:
-# setup -7.4 ps and hold -12.1 ps after round one).
-if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2} {
-    lassign {5_3_eco 5_4_eco eco1} stage_in stage_out summary_name
-} else {
-    lassign {5_route 5_3_eco route} stage_in stage_out summary_name
-}
-open_top_stage $stage_in.odb
-
+# THIRD ROUND
+# Rounds one and two route every net again, and that reroute moves the figures that they were repaired on:
+# after round two, 4 clock pins and 2 channel nets missed their slew limits, and the hold margin had fallen
+# from 5 ps to 0.04 ps (run top-16). This round fixes only the nets that are near a slew limit, repairs the
+# endpoints within a few picoseconds of setup or hold, and routes only the nets of the cells that it adds or
+# resizes, as the partition's round does.
+open_top_stage 5_4_eco.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
-eco_start $stage_in.spef $summary_name
+eco_start 5_4_eco.spef eco2
 
-# PORT REGISTERS
-# Sign-off holds the registers on port paths within 47 ps of the mean clock arrival of all registers at every
-# corner. On the extracted wires the tree left them 31 ps early on average at SS (run top-13), against 15 ps
-# late on the placement estimate, so they are moved here. The port registers on each leaf net that arrive early
-# get BUFx4 stages in front of their clock pins, one for each 30 ps of their mean's lead, as long as their
-# latest register stays 35 ps inside the mean. The stage that drives the registers is a BUFx16f: a BUFx4 left
-# 62 to 70 ps of slew at their pins at SS, and the leaf upsizing below cannot see a net made in the same round,
-# which has no parasitics yet (run top-15).
-set register_clocks {}
-foreach pin [all_registers -clock_pins] { dict set register_clocks [regsub {/[^/]+$} [get_full_name $pin] {}] $pin }
-set port_clocks {}
-foreach pin [get_fanout -flat -from [get_ports {p*_desc_valid p*_desc_data[*]}] -endpoints_only] {
-    set register [regsub {/[^/]+$} [get_full_name $pin] {}]
-    if {[dict exists $register_clocks $register]} { dict set port_clocks $register [dict get $register_clocks $register] }
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The limits are 320 ps on signal pins and 60 ps at TT on clock pins. Nets are taken from 290 ps and 55 ps at
+# SS on, so that the reroute of their own wires keeps them inside. Unchanged nets keep their wires, and with
+# them their slew. A bar of 250 ps took 129 nets in run top-16's database, most of them port inputs behind
+# an INVx1 at 250 to 290 ps, and would have put a stage on each of those paths; 290 takes 20.
+set signal_limit 290.0
+set clock_limit 55.0
+set split_limit 61.0
+set repeater BUFx16f_ASAP7_75t_L
+
+proc pin_slew {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
-foreach pin [get_fanin -flat -to [get_ports {p*_res_valid p*_res_data[*]}] -startpoints_only] {
-    set register [regsub {/[^/]+$} [get_full_name $pin] {}]
-    if {[dict exists $register_clocks $register]} { dict set port_clocks $register [dict get $register_clocks $register] }
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
-lassign [::clock_arrival::measure clk] clock_name latencies means
-set mean [expr {[dict get $means slow] * 1e12}]
-set leaves {}
-dict for {register pin} $port_clocks {
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin [expr {[dict get $latencies $pin slow] * 1e12}]]
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
-set stage_delay 30.0
-set inserted 0
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-dict for {leaf entries} $leaves {
-    set arrivals [lmap entry $entries { lindex $entry 1 }]
-    set lead [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set room [expr {$mean + 35.0 - [tcl::mathfunc::max {*}$arrivals]}]
-    set count [expr {min(int($lead / $stage_delay + 0.5), int($room / $stage_delay))}]
-    if {$count <= 0} continue
-    set loads [lmap entry $entries { lindex $entry 0 }]
-    set x 0.0
-    set y 0.0
-    foreach pin $loads {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-        set x [expr {$x + double($px) / $dbu / [llength $loads]}]
-        set y [expr {$y + double($py) / $dbu / [llength $loads]}]
+
+# A point that falls on a partition or its halo goes to the middle of the nearer channel beside it, at the
+# same height, so that a repeater on a channel net stays in its channel.
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+set boxes [lsort -real -index 0 $boxes]
+set channel [expr {[lindex $boxes 1 0] - [lindex $boxes 0 2]}]
+
+proc off_partitions {x y} {
+    set halo $::partition_halo
+    foreach box $::boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 - $halo || $x >= $x1 + $halo || $y <= $y0 - $halo || $y >= $y1 + $halo} continue
+        set left [expr {$x0 - $::channel / 2.0}]
+        set right [expr {$x1 + $::channel / 2.0}]
+        set x [expr {$x - $left < $right - $x ? $left : $right}]
+        break
     }
-    for {set index 0} {$index < $count} {incr index} {
-        set master [expr {$index == 0 ? "BUFx16f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-        insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
-            -buffer_name portdelay_$inserted -net_name portdelay_net_$inserted
-        set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
-        set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-        incr inserted
+    return [list $x $y]
+}
+
+# SIGNAL SLEW
+# A net whose farthest load lies more than 60 um from its driver gets a BUFx16f half way to its loads. A
+# shorter net gets a BUFx16f as its driver where that is a smaller buffer.
+set repeated 0
+set upsized 0
+set index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            set worst [expr {max($worst, [pin_slew $iterm])}]
+        }
+    }
+    if {$worst <= $signal_limit || $driver eq "" || ![llength $loads]} continue
+    lassign [pin_xy $driver] dx dy
+    set cx 0.0
+    set cy 0.0
+    set far 0.0
+    foreach iterm $loads {
+        lassign [pin_xy $iterm] lx ly
+        set cx [expr {$cx + $lx / [llength $loads]}]
+        set cy [expr {$cy + $ly / [llength $loads]}]
+        set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$far > 60.0} {
+        lassign [off_partitions [expr {($dx + $cx) / 2.0}] [expr {($dy + $cy) / 2.0}]] x y
+        insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $loads { sta_pin $iterm }] \
+            -location [list $x $y] -buffer_name eco3_rep_$index -net_name eco3_rep_net_$index
+        puts [format "ECO: %s %.0f ps, %.0f um from %s (%s): repeater at (%.1f, %.1f)" \
+            [$net getName] $worst $far [[$driver getInst] getName] $master $x $y]
+        incr repeated
+        incr index
+    } elseif {[string match BUFx* $master] && $master ne $repeater} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $repeater]
+        puts [format "ECO: %s %.0f ps, %.0f um: %s from %s to %s" \
+            [$net getName] $worst $far [[$driver getInst] getName] $master $repeater]
+        incr upsized
+    } else {
+        puts [format "ECO: %s %.0f ps, %.0f um, driven by %s (%s): left as it is" \
+            [$net getName] $worst $far [[$driver getInst] getName] $master]
     }
 }
-puts [format "ECO: %d port registers, mean of all registers %.1f ps at SS, %d delay buffers" \
-    [dict size $port_clocks] $mean $inserted]
+puts "ECO: $repeated signal repeaters, $upsized signal drivers upsized"
 
 # CLOCK SLEW
-upsize_clock_leaves 55.0 BUFx24_ASAP7_75t_L
+# Leaves over the limit get a larger driver first. Where the driver is a BUFx24 already, the net is limited by
+# its wire: a BUFx24 clock repeater 70 um from four registers gave them 63 to 67 ps at SS (run top-16). The
+# registers over 61 ps at SS (about 59 ps at TT: run top-16's worst pin read 66.6 ps at SS, 64.6 at TT) get a
+# BUFx16f of their own at their centroid, which delays them by one stage; the repair below sees that stage.
+# A lower bar of 58 ps also split a 31-register leaf whose far register read 59.8 ps at SS. The new buffer's
+# input and the net's new wire then took that leaf's other registers from 58 to 73 ps (run top-17, first
+# try), so a leaf inside the limit at TT is left as it is.
+upsize_clock_leaves $clock_limit BUFx24_ASAP7_75t_L
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set over {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            if {[pin_slew $iterm] > $split_limit} { lappend over $iterm }
+        }
+    }
+    if {![llength $over]} continue
+    set x 0.0
+    set y 0.0
+    foreach iterm $over {
+        lassign [pin_xy $iterm] px py
+        set x [expr {$x + $px / [llength $over]}]
+        set y [expr {$y + $py / [llength $over]}]
+    }
+    lassign [off_partitions $x $y] x y
+    set name eco3_clk_$split
+    insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $over { sta_pin $iterm }] \
+        -location [list $x $y] -buffer_name $name -net_name eco3_clk_net_$split
+    [[lindex $over 0] getNet] setSigType CLOCK
+    puts [format "ECO: %s: %d registers over %.0f ps get %s at (%.1f, %.1f)" \
+        [$net getName] [llength $over] $split_limit $name $x $y]
+    incr split
+}
+puts "ECO: $split clock nets split"
 
 # REPAIR
-# Long nets get a repeater every 150 um, as at global route: two nets of 170 and 180 um behind BUFx16f
-# repeaters reached 350 and 371 ps of slew at SS on the layers that the last reroute gave them, against 320 ps
-# (run top-15). 150 um of M2 stays inside the limit.
-repair_design -max_wire_length 150
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+# Only endpoints within 3 ps of setup or hold are repaired, so that the round stays small.
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 move_off_partitions
-eco_finish all
 
-write_db $build_dir/$stage_out.odb
+# ROUTING
+# Only the nets of new and resized cells lose their wires. If the router stops on a pin without access point
+# (DRT-1231), every signal and clock net loses its wires and is routed again from the guides.
+if {[catch {eco_finish changed} message]} {
+    puts "ECO: routing the changed nets stopped: $message"
+    puts "ECO: routing every signal and clock net again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set_thread_count 8
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+    set_thread_count 4
+}
+
+write_db $build_dir/5_5_eco.odb
