@@ -161,6 +161,74 @@ Within a partition, the SRAM read into the register beside each way leaves
 about 650 ps for the wire and setup. The deepest logic stage is P6/P7 (128-bit
 syndrome and a 61-bit compare).
 
+Parasitic estimates
+-------------------
+
+The tree, its repair and the repair at global route all work on estimated
+wires, so their estimate must agree with the extraction that sign-off reads.
+We fitted each layer's resistance and capacitance to the extraction of run
+release-1.0's routed top (``scripts/correlate_rc.py``, a least-squares fit of
+each net's extracted capacitance and resistance to its routed length on each
+layer and its vias, 22,923 signal and 711 clock nets). The fitted values are
+in ``flow/top/rc.tcl``, which that script writes.
+
+=====  ==========  ===========  =============  ==============
+Layer  Share of    Extracted    Kit estimate   Extracted
+       signal wire  fF/um        fF/um          ohm/um (kit)
+=====  ==========  ===========  =============  ==============
+M2     38.2%       0.157        0.185          29.7 (46.2)
+M3     23.5%       0.109        0.154          31.3 (36.3)
+M4     27.0%       0.166        0.189          18.0 (20.3)
+M5     4.1%        0.114        0.172          19.0 (19.3)
+M6     6.9%        0.207        0.176          11.9 (11.9)
+=====  ==========  ===========  =============  ==============
+
+The kit's values overstate M2 and M3, where most of the top's wire lies, and
+its clock estimate (51 ohm/um, or M5's values as release 1.0 used them)
+placed every register's clock 54 ps late at SS after the tree and 89 ps late
+at global route. Detailed routing then lengthens the long nets: nets of over
+20 fF carried 1.17 times the capacitance that global route gave them with the
+fitted values. The signal layers and the signal wire estimate are therefore
+the fitted values times 1.17, and the clock wire estimate is the clock nets'
+own fit, weighted by each direction's share of their wire.
+
+``make correlate`` takes a routed level's databases, times the tree's and
+global route's databases on their estimates and the routed one on its
+extraction, and compares each endpoint and each register's clock arrival.
+On release 1.0's databases (200 worst top endpoints, estimate less
+extraction, ps):
+
+==================  ================  ================  ===============
+Stage               Setup, median     Hold, median      Clock arrival,
+                    (90th pct.)       (90th pct.)       registers, SS
+==================  ================  ================  ===============
+Tree, kit values    +7.7 (+59.6)      +12.1 (+40.6)     +54.2
+Tree, fitted        +9.6 (+60.5)      +11.8 (+38.1)     +13.0
+Global route, kit   -15.8 (+39.5)     +12.8 (+29.8)     +89.4
+Global route,       -10.2 (+34.5)     +11.2 (+20.6)     +80.6
+fitted
+==================  ================  ================  ===============
+
+The margins of the repairs are the 80th percentile of these differences:
+45 ps of setup and 17 ps of hold after the tree, 16 ps of setup and 13 ps of
+hold at global route. What lies beyond them is left to the one repair round
+after detailed route, which is local.
+
+Two clock offsets remain that the fit does not remove, and the tree is
+built to absorb them:
+
+- The port registers' clocks sat 14 ps further ahead of the mean of all
+  registers on the extraction than on the tree's estimate, so the tree aims
+  their mean 14 ps behind the mean of all registers.
+- The partition spine runs in the strip under the partitions, where its wires
+  carry more coupling than the average that the fit gives. Each partition's
+  clock pin arrived later against the top's registers than estimated, by
+  12 ps plus 10 ps for each spine stage between the strip's middle and the
+  pin (22 ps beside the middle, 52 ps at the ends). Each pin is aimed that much ahead
+  of its target. Partition inputs are therefore not part of the hold margin
+  above, and global route still reads their hold 54 ps better than the
+  extraction does.
+
 Floorplan
 ---------
 

@@ -15,9 +15,11 @@ proc read_top_constraints {} {
 }
 
 # The kit gives M8 and M9 no resistance, which stops power analysis (PSM-0021). These are the extraction
-# rules' values.
+# rules' values. M2 to M7 and the wire estimates take the values fitted to the extraction of a routed top
+# (flow/top/rc.tcl, derived in the plan's "Parasitic estimates").
 proc set_top_layers {} {
     set_flow_cells
+    source flow/top/rc.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }

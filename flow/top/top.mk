@@ -6,7 +6,7 @@ PART_VIEWS ?= $(PART_DIR)
 PART_DB ?= $(PART_DIR)/6_final.odb
 
 TOP_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
-TOP_COMMON := flow/common/setup.tcl flow/top/setup.tcl flow/top/config.tcl constraints/bfe_top_func.sdc
+TOP_COMMON := flow/common/setup.tcl flow/top/setup.tcl flow/top/config.tcl flow/top/rc.tcl constraints/bfe_top_func.sdc
 TOP_VIEWS := $(PART_VIEWS)/bfe_part.lef $(PART_VIEWS)/bfe_part_slow.lib $(PART_VIEWS)/bfe_part_fast.lib
 
 .PHONY: top-part-views top-views top-eco top-bump-sources top-synth top-floorplan top-place top-report-place top-cts top-grt top-route top-final top-gds \
@@ -111,41 +111,14 @@ $(TOP_DIR)/hash/eco: $(TOP_DIR)/5_route.spef FORCE
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/hash/eco
 	$(call run_top,flow/top/eco.tcl,5_3_eco)
 
-# The second round reads the first round's database and its own parasitics.
-$(TOP_DIR)/hash/extract2: $(TOP_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$< flow/top/extract.tcl $(TOP_COMMON))
-
-$(TOP_DIR)/5_3_eco.spef: $(TOP_DIR)/hash/extract2
-	$(call run_top,flow/top/extract.tcl,5_4_extract,ECO_ROUND=2)
-
-$(TOP_DIR)/hash/eco2: $(TOP_DIR)/5_3_eco.spef FORCE
-	$(call stamp,$< $(TOP_DIR)/5_3_eco.odb flow/top/eco.tcl flow/top/partitions.tcl flow/common/eco.tcl flow/common/summary.tcl $(TOP_COMMON) $(TOP_VIEWS))
-
-$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/hash/eco2
-	$(call run_top,flow/top/eco.tcl,5_4_eco,ECO_ROUND=2)
-
-# The third round reads the second round's database and its own parasitics, fixes only the nets near a slew
-# limit and the endpoints near a miss, and routes only the nets of the cells that it changes.
-$(TOP_DIR)/hash/extract3: $(TOP_DIR)/5_4_eco.odb FORCE
-	$(call stamp,$< flow/top/extract.tcl $(TOP_COMMON))
-
-$(TOP_DIR)/5_4_eco.spef: $(TOP_DIR)/hash/extract3
-	$(call run_top,flow/top/extract.tcl,5_5_extract,ECO_ROUND=3)
-
-$(TOP_DIR)/hash/eco3: $(TOP_DIR)/5_4_eco.spef FORCE
-	$(call stamp,$< $(TOP_DIR)/5_4_eco.odb flow/top/eco3.tcl flow/top/partitions.tcl flow/common/eco.tcl flow/common/summary.tcl $(TOP_COMMON) $(TOP_VIEWS))
-
-$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/hash/eco3
-	$(call run_top,flow/top/eco3.tcl,5_5_eco)
-
-$(eval $(call top_stage,final,5_5_eco.odb,6_final.odb))
+$(eval $(call top_stage,final,5_3_eco.odb,6_final.odb))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
-top-eco: $(TOP_DIR)/5_5_eco.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 
 # GDS
