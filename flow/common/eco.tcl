@@ -17,8 +17,8 @@ proc eco_start {{spef 5_route.spef} {summary route}} {
     global_route -start_incremental
 }
 
-# The reroute covers the nets of the changed cells (changed) or every signal and clock net (all).
-proc eco_finish {{reroute changed}} {
+# Only the nets of the changed cells lose their wires and are routed again.
+proc eco_finish {} {
     global before
     set block [ord::get_db_block]
     set changed {}
@@ -47,21 +47,11 @@ proc eco_finish {{reroute changed}} {
     }
     check_placement -verbose
 
-    # At the top, every signal and clock net loses its wires and is routed again from the guides. Routing only
-    # the nets of the changed cells and their neighbours stopped the router with DRT-1231 on the pin of an
-    # untouched register that a new cell had covered (runs top-11 and top-13). The partition keeps the wires
-    # of unchanged nets, since routing all of them again cost it 23 ps of setup (run part-07).
     set nets {}
-    if {$reroute eq "all"} {
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
-        }
-    } else {
-        foreach inst $changed {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
-            }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
         }
     }
     dict for {name net} $nets {
@@ -71,9 +61,34 @@ proc eco_finish {{reroute changed}} {
     puts "ECO: [dict size $nets] nets routed again"
     global_route -end_incremental
     global_connect
+    route_changed_nets
+}
 
-    set_thread_count 8
-    detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -verbose 1
+# A new cell can cover the access point of an untouched neighbour's pin, and the router then stops with
+# DRT-1231 on that pin (runs top-11 and top-13). The nets on the named pin's cell lose their wires too, and
+# the router runs again, up to eight times.
+proc route_changed_nets {} {
+    set block [ord::get_db_block]
+    set_thread_count $::route_threads
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -verbose 1} message]} break
+        if {$attempt == 8 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+            error $message
+        }
+        set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
+        if {$inst eq "NULL"} { error "ECO: the router named $pin, which is not in the design" }
+        set cleared 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        puts "ECO: the router stopped on $pin; $cleared nets of [$inst getName] routed again"
+    }
     set_thread_count 4
 }
 

@@ -26,6 +26,7 @@ set supply_pin_layer M6
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_threads 8         ;# detailed routing, pinned so that runs repeat
 
 # CELLS
 set tap_master TAPCELL_ASAP7_75t_L

@@ -5,7 +5,7 @@ open_stage 5_1_grt.odb
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_thread_count 8
+set_thread_count $route_threads
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 40 -verbose 1
 set_thread_count 4
 

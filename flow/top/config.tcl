@@ -24,6 +24,7 @@ set site_width 0.054
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_threads 10        ;# detailed routing, pinned so that runs repeat
 
 # CELLS
 set tap_master TAPCELL_ASAP7_75t_L

@@ -20,9 +20,8 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-# Clock wires are estimated on M5, where the trunks run, in place of the platform's 51 ohm/um. Buffers are LVT
-# like the flops: BUFx12 at the root for the 450 um trunk to the ends of the strip, BUFx4 and BUFx8 below.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated with the values fitted to the top's own clock nets (flow/top/rc.tcl). Buffers are
+# LVT like the flops: BUFx12 at the root for the 450 um trunk to the ends of the strip, BUFx4 and BUFx8 below.
 estimate_parasitics -placement
 # Leaf clusters are held to 60 um across, because the default let one leaf reach a distant output valid
 # register through four repeaters, 400 ps after its neighbours.
@@ -171,6 +170,54 @@ foreach inst [$block getInsts] {
 puts "late registers moved: $moved"
 estimate_parasitics -placement
 
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 47.05 ps of the mean arrival of all registers. On the
+# extracted wires of run release-1.0 they sat 14 ps further ahead of that mean than the estimate here showed,
+# so their mean is brought to 14 ps behind the mean of all registers. The port registers of each leaf net get
+# stages in front of their clock pins, one for each 30 ps of lead, as long as the latest of them stays 35 ps
+# inside the mean. The stage that drives the registers is a BUFx16f, because a BUFx4 left 62 to 70 ps of slew
+# at their pins (run top-15).
+set port_bias 14.0
+set register_clocks {}
+foreach pin [all_registers -clock_pins] { dict set register_clocks [regsub {/[^/]+$} [get_full_name $pin] {}] $pin }
+set port_clocks {}
+foreach pin [concat [get_fanout -flat -from [get_ports {p*_desc_valid p*_desc_data[*]}] -endpoints_only] \
+    [get_fanin -flat -to [get_ports {p*_res_valid p*_res_data[*]}] -startpoints_only]] {
+    set register [regsub {/[^/]+$} [get_full_name $pin] {}]
+    if {[dict exists $register_clocks $register]} { dict set port_clocks $register [dict get $register_clocks $register] }
+}
+set mean [mean_clock_arrival clk slow]
+set leaves {}
+dict for {register pin} $port_clocks {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set port_stages 0
+dict for {leaf loads} $leaves {
+    set arrivals [lmap pin $loads { get_property $pin arrival_max_rise }]
+    set lead [expr {$mean + $port_bias - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set room [expr {$mean + 35.0 - [tcl::mathfunc::max {*}$arrivals]}]
+    set count [expr {min(int($lead / $stage_delay + 0.5), int($room / $stage_delay))}]
+    if {$count <= 0} continue
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+        set x [expr {$x + double($px) / $dbu / [llength $loads]}]
+        set y [expr {$y + double($py) / $dbu / [llength $loads]}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set master [expr {$index == 0 ? "BUFx16f_ASAP7_75t_L" : $delay_master}]
+        insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
+            -buffer_name portdelay_$port_stages -net_name portdelay_net_$port_stages
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+        set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        incr port_stages
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "port registers: %d on %d leaves, %d delay stages" [dict size $port_clocks] [dict size $leaves] $port_stages]
+
 # PARTITION CLOCK SPINE
 # The partitions' registers must be clocked with the top's, so each partition's clock pin needs the top's mean
 # arrival less the partition's own insertion delay (the mean of the view's min and max clock tree paths). The
@@ -224,16 +271,36 @@ foreach side {{u_part4 u_part5 u_part6 u_part7} {u_part3 u_part2 u_part1 u_part0
 detailed_placement
 estimate_parasitics -placement
 
+# SPINE CORRECTION
+# On the extracted wires of run release-1.0 each partition's clock pin arrived later against the top's
+# registers than the estimate here showed: by 12 ps plus 10 ps for each spine stage between the strip's
+# middle and the pin, at SS. The spine runs in the strip under the partitions, where its wires carry more
+# coupling than the estimate's average, and the error grows with each stage. Each pin is aimed that much
+# ahead of its target.
+set spine_intercept 12.0
+set spine_step 10.0
+set correction {}
+foreach side {{u_part4 u_part5 u_part6 u_part7} {u_part3 u_part2 u_part1 u_part0}} {
+    set stage 0
+    foreach name $side {
+        incr stage
+        dict set correction $name [expr {$spine_intercept + $spine_step * $stage}]
+    }
+}
+
 # ROOT DELAY
 # The end partitions are about 600 um of spine from the port, so their pins cannot be reached much before
 # 500 ps at SS. Where the latest partition then runs behind the top's registers, the top's own tree is
-# delayed at its root by a chain of BUFx4, so that every partition can be brought to the target.
+# delayed at its root by a chain of BUFx4, so that every partition can be brought to its target.
 set latest 0.0
-foreach part $partitions {
-    set latest [expr {max($latest, [get_property [get_pins [$part getName]/clk] arrival_max_rise])}]
-}
+set behind -1e9
 set top_mean [mean_clock_arrival clk slow]
-set root_count [expr {int(round(($latest + $insertion - $top_mean) / $stage_delay))}]
+foreach part $partitions {
+    set arrival [get_property [get_pins [$part getName]/clk] arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set behind [expr {max($behind, $arrival + $insertion + [dict get $correction [$part getName]] - $top_mean)}]
+}
+set root_count [expr {int(round($behind / $stage_delay))}]
 for {set index 0} {$index < $root_count} {incr index} {
     insert_buffer -buffer_cell $delay_master -load_pins $tree_roots \
         -location [list [expr {$middle - 4.0}] [expr {$die_height - 6.0}]] \
@@ -252,7 +319,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     foreach part $partitions {
         set name [$part getName]
         set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-        set count [expr {int(($target - $arrival) / $stage_delay + ($pass == 2 ? 0.5 : 0.0))}]
+        set aim [expr {$target - [dict get $correction $name]}]
+        set count [expr {int(($aim - $arrival) / $stage_delay + ($pass == 2 ? 0.5 : 0.0))}]
         set x [dict get $pin_x $name]
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $delay_master -load_pins [get_pins $name/clk] \
@@ -270,7 +338,8 @@ puts $report [format "latest partition pin before delay %.1f ps, root delay %d b
 puts $report [format "top mean %.1f ps, partition insertion %.1f ps, target %.1f ps at SS" $top_mean $insertion $target]
 foreach part $partitions {
     set name [$part getName]
-    puts $report [format "%-8s pin %6.1f ps" $name [get_property [get_pins $name/clk] arrival_max_rise]]
+    puts $report [format "%-8s pin %6.1f ps, aim %6.1f ps" $name [get_property [get_pins $name/clk] arrival_max_rise] \
+        [expr {$target - [dict get $correction $name]}]]
 }
 close $report
 

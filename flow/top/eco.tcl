@@ -4,15 +4,14 @@ source flow/top/partitions.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
 
-# THIRD ROUND
-# Rounds one and two route every net again, and that reroute moves the figures that they were repaired on:
-# after round two, 4 clock pins and 2 channel nets missed their slew limits, and the hold margin had fallen
-# from 5 ps to 0.04 ps (run top-16). This round fixes only the nets that are near a slew limit, repairs the
-# endpoints within a few picoseconds of setup or hold, and routes only the nets of the cells that it adds or
-# resizes, as the partition's round does.
-open_top_stage 5_4_eco.odb
+# LOCAL ROUND
+# The routed database is repaired once, on its own extracted parasitics. The round fixes the nets that are
+# near a slew limit and the endpoints near a miss, and routes only the nets of the cells that it adds or
+# resizes. The clock tree is left as it is: the port registers and partitions were placed on it by
+# flow/top/cts.tcl with the extraction's offsets.
+open_top_stage 5_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
-eco_start 5_4_eco.spef eco2
+eco_start 5_route.spef route
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,7 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The limits are 320 ps on signal pins and 60 ps at TT on clock pins. Nets are taken from 290 ps and 55 ps at
 # SS on, so that the reroute of their own wires keeps them inside. Unchanged nets keep their wires, and with
 # them their slew. A bar of 250 ps took 129 nets in run top-16's database, most of them port inputs behind
-# an INVx1 at 250 to 290 ps, and would have put a stage on each of those paths; 290 takes 20.
+# an INVx1 at 250 to 290 ps, and would have put a stage on each of those paths; 290 took 20.
 set signal_limit 290.0
 set clock_limit 55.0
 set split_limit 61.0
@@ -99,7 +98,7 @@ foreach net [$block getNets] {
     if {$far > 60.0} {
         lassign [off_partitions [expr {($dx + $cx) / 2.0}] [expr {($dy + $cy) / 2.0}]] x y
         insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $loads { sta_pin $iterm }] \
-            -location [list $x $y] -buffer_name eco3_rep_$index -net_name eco3_rep_net_$index
+            -location [list $x $y] -buffer_name eco_rep_$index -net_name eco_rep_net_$index
         puts [format "ECO: %s %.0f ps, %.0f um from %s (%s): repeater at (%.1f, %.1f)" \
             [$net getName] $worst $far [[$driver getInst] getName] $master $x $y]
         incr repeated
@@ -143,9 +142,9 @@ foreach net [$block getNets] {
         set y [expr {$y + $py / [llength $over]}]
     }
     lassign [off_partitions $x $y] x y
-    set name eco3_clk_$split
+    set name eco_clk_$split
     insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $over { sta_pin $iterm }] \
-        -location [list $x $y] -buffer_name $name -net_name eco3_clk_net_$split
+        -location [list $x $y] -buffer_name $name -net_name eco_clk_net_$split
     [[lindex $over 0] getNet] setSigType CLOCK
     puts [format "ECO: %s: %d registers over %.0f ps get %s at (%.1f, %.1f)" \
         [$net getName] [llength $over] $split_limit $name $x $y]
@@ -154,25 +153,11 @@ foreach net [$block getNets] {
 puts "ECO: $split clock nets split"
 
 # REPAIR
-# Only endpoints within 3 ps of setup or hold are repaired, so that the round stays small.
+# Setup is repaired to 3 ps and hold to 6 ps, which leaves sign-off at FF above 4 ps of hold and room for
+# the partitions timed flat. The buffer limit keeps the round local.
 repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+repair_timing -hold -hold_margin 6 -max_buffer_percent 5
 move_off_partitions
+eco_finish
 
-# ROUTING
-# Only the nets of new and resized cells lose their wires. If the router stops on a pin without access point
-# (DRT-1231), every signal and clock net loses its wires and is routed again from the guides.
-if {[catch {eco_finish changed} message]} {
-    puts "ECO: routing the changed nets stopped: $message"
-    puts "ECO: routing every signal and clock net again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    set_thread_count 8
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-    set_thread_count 4
-}
-
-write_db $build_dir/5_5_eco.odb
+write_db $build_dir/5_3_eco.odb

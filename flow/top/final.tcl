@@ -1,7 +1,7 @@
 source flow/top/setup.tcl
 source flow/common/summary.tcl
 set ::clock_tree_built 1
-open_top_stage 5_5_eco.odb
+open_top_stage 5_3_eco.odb
 
 # FILL
 # Plain fillers only, since decap cells beside routed M1 and M2 can break spacing.

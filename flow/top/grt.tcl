@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 open_top_stage 4_cts.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
 # The long gathers from the port band to the spine took M2 and M3 at a flat 0.25 (WNS -269.6 ps, under 2% of
@@ -36,8 +35,11 @@ estimate_parasitics -global_routing
 # the start instead, the design lost what the repair had gained (-71.0 ps repaired, -131.7 ps rerouted, run
 # top-11). The hold buffers left some congestion that the incremental rounds could not clear (GRT-0116, run
 # top-09), so it is allowed here, reported, and left to the detailed router.
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+# The margins are the 80th percentile of this estimate less the extracted slack, over the 200 worst top
+# endpoints of run release-1.0: 16 ps of setup and 13 ps of hold (plan, "Parasitic estimates"). The endpoints
+# beyond it are left to the local round after detailed route.
+repair_timing -setup -setup_margin 16
+repair_timing -hold -hold_margin 13 -max_buffer_percent 40
 global_route -start_incremental
 move_off_partitions
 detailed_placement
