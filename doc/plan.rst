@@ -118,8 +118,10 @@ One clock, ``clk``, drives every register and macro. Mode ``func`` runs it at
   together. Its insertion delay is 248 to 388 ps at SS (run part-06).
 - At the top, the tree builder builds the tree of the top's own registers,
   and every clock gate and leaf of registers is then padded to a common
-  arrival, so the port registers of all pipes arrive within the port-skew
-  limit.
+  arrival. The port registers' leaves are then padded so that their mean
+  lies 14 ps behind the mean of all registers on the tree's estimate, which
+  is where the extraction puts them at the mean (see "Parasitic
+  estimates"). No clock stage is added after detailed route.
 - The partitions are fed by a spine of their own from the clock port, down
   the middle channel and then east and west under their clock pins. Their
   pins must arrive at the top's mean arrival less the partition's insertion
@@ -127,7 +129,9 @@ One clock, ``clk``, drives every register and macro. Mode ``func`` runs it at
   end partitions lie about 600 um of spine from the port and cannot be
   reached before about 500 ps, so the top's own tree is delayed at its root
   until it runs that much behind, and the nearer partitions are padded to
-  the same target (run top-11).
+  the same target (run top-11). Each pin is aimed ahead of the target by
+  the spine's extra delay on the extraction, 12 ps plus 10 ps for each
+  spine stage (run top-19).
 
 Reset
 -----
