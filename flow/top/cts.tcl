@@ -172,12 +172,12 @@ estimate_parasitics -placement
 
 # PORT REGISTERS
 # Sign-off holds the registers on port paths within 47.05 ps of the mean arrival of all registers. On the
-# extracted wires of run release-1.0 they sat 14 ps further ahead of that mean than the estimate here showed,
-# so their mean is brought to 14 ps behind the mean of all registers. The port registers of each leaf net get
-# stages in front of their clock pins, one for each 30 ps of lead, as long as the latest of them stays 35 ps
-# inside the mean. The stage that drives the registers is a BUFx16f, because a BUFx4 left 62 to 70 ps of slew
-# at their pins (run top-15).
-set port_bias 14.0
+# extracted wires of run top-20 they sat 23 ps further ahead of that mean than the estimate here showed (14 ps
+# in run release-1.0), so their mean is brought to 23 ps behind the mean of all registers. The port registers
+# of each leaf net get stages in front of their clock pins, one for each 30 ps of lead, as long as the latest
+# of them stays within 35 ps of that aim. The stage that drives the registers is a BUFx16f, because a BUFx4
+# left 62 to 70 ps of slew at their pins (run top-15).
+set port_bias 23.0
 set register_clocks {}
 foreach pin [all_registers -clock_pins] { dict set register_clocks [regsub {/[^/]+$} [get_full_name $pin] {}] $pin }
 set port_clocks {}
@@ -195,7 +195,7 @@ set port_stages 0
 dict for {leaf loads} $leaves {
     set arrivals [lmap pin $loads { get_property $pin arrival_max_rise }]
     set lead [expr {$mean + $port_bias - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set room [expr {$mean + 35.0 - [tcl::mathfunc::max {*}$arrivals]}]
+    set room [expr {$mean + $port_bias + 35.0 - [tcl::mathfunc::max {*}$arrivals]}]
     set count [expr {min(int($lead / $stage_delay + 0.5), int($room / $stage_delay))}]
     if {$count <= 0} continue
     set x 0.0
@@ -291,7 +291,8 @@ foreach side {{u_part4 u_part5 u_part6 u_part7} {u_part3 u_part2 u_part1 u_part0
 # ROOT DELAY
 # The end partitions are about 600 um of spine from the port, so their pins cannot be reached much before
 # 500 ps at SS. Where the latest partition then runs behind the top's registers, the top's own tree is
-# delayed at its root by a chain of BUFx4, so that every partition can be brought to its target.
+# delayed at its root by a chain of BUFx4, so that every partition can be brought to its target. The count
+# is rounded up: rounded to the nearest, it left u_part0 20 ps behind its aim (run top-20).
 set latest 0.0
 set behind -1e9
 set top_mean [mean_clock_arrival clk slow]
@@ -300,7 +301,7 @@ foreach part $partitions {
     set latest [expr {max($latest, $arrival)}]
     set behind [expr {max($behind, $arrival + $insertion + [dict get $correction [$part getName]] - $top_mean)}]
 }
-set root_count [expr {int(round($behind / $stage_delay))}]
+set root_count [expr {int(ceil($behind / $stage_delay))}]
 for {set index 0} {$index < $root_count} {incr index} {
     insert_buffer -buffer_cell $delay_master -load_pins $tree_roots \
         -location [list [expr {$middle - 4.0}] [expr {$die_height - 6.0}]] \
