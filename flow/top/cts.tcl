@@ -186,14 +186,17 @@ foreach pin [concat [get_fanout -flat -from [get_ports {p*_desc_valid p*_desc_da
     set register [regsub {/[^/]+$} [get_full_name $pin] {}]
     if {[dict exists $register_clocks $register]} { dict set port_clocks $register [dict get $register_clocks $register] }
 }
-set mean [mean_clock_arrival clk slow]
+# Arrivals are the midpoints of early and late, as sign-off measures them. The late arrival alone is about 5%
+# later (39 ps at SS), which hid every lead in run top-20.
+lassign [::clock_arrival::measure clk] clock_name latencies means
+set mean [expr {[dict get $means slow] * 1e12}]
 set leaves {}
 dict for {register pin} $port_clocks {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
 }
 set port_stages 0
 dict for {leaf loads} $leaves {
-    set arrivals [lmap pin $loads { get_property $pin arrival_max_rise }]
+    set arrivals [lmap pin $loads { expr {[dict get $latencies $pin slow] * 1e12} }]
     set lead [expr {$mean + $port_bias - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set room [expr {$mean + $port_bias + 35.0 - [tcl::mathfunc::max {*}$arrivals]}]
     set count [expr {min(int($lead / $stage_delay + 0.5), int($room / $stage_delay))}]
