@@ -294,23 +294,31 @@ foreach side {{u_part4 u_part5 u_part6 u_part7} {u_part3 u_part2 u_part1 u_part0
 # ROOT DELAY
 # The end partitions are about 600 um of spine from the port, so their pins cannot be reached much before
 # 500 ps at SS. Where the latest partition then runs behind the top's registers, the top's own tree is
-# delayed at its root by a chain of BUFx4, so that every partition can be brought to its target. The count
-# is rounded up: rounded to the nearest, it left u_part0 20 ps behind its aim (run top-20).
-set latest 0.0
-set behind -1e9
-set top_mean [mean_clock_arrival clk slow]
-foreach part $partitions {
-    set arrival [get_property [get_pins [$part getName]/clk] arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
-    set behind [expr {max($behind, $arrival + $insertion + [dict get $correction [$part getName]] - $top_mean)}]
+# delayed at its root by BUFx4 stages, one at a time, until every partition can be brought to its aim. A
+# count worked out ahead at 30 ps a stage left u_part0 15 to 20 ps behind its aim, since a root stage adds
+# only about 26 ps (runs top-20 and top-21).
+proc partitions_behind {} {
+    set behind -1e9
+    set top_mean [mean_clock_arrival clk slow]
+    foreach part $::partitions {
+        set arrival [get_property [get_pins [$part getName]/clk] arrival_max_rise]
+        set behind [expr {max($behind, $arrival + $::insertion + [dict get $::correction [$part getName]] - $top_mean)}]
+    }
+    return $behind
 }
-set root_count [expr {int(ceil($behind / $stage_delay))}]
-for {set index 0} {$index < $root_count} {incr index} {
+set latest 0.0
+foreach part $partitions {
+    set latest [expr {max($latest, [get_property [get_pins [$part getName]/clk] arrival_max_rise])}]
+}
+set root_count 0
+while {[partitions_behind] > 0} {
     insert_buffer -buffer_cell $delay_master -load_pins $tree_roots \
         -location [list [expr {$middle - 4.0}] [expr {$die_height - 6.0}]] \
-        -buffer_name clkroot_$index -net_name clkroot_net_$index
+        -buffer_name clkroot_$root_count -net_name clkroot_net_$root_count
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $tree_roots 0]] -filter direction==output]
     set tree_roots [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    estimate_parasitics -placement
+    incr root_count
 }
 detailed_placement
 estimate_parasitics -placement
