@@ -47,8 +47,12 @@ proc eco_finish {} {
     }
     check_placement -verbose
 
+    # A cell that only changed its threshold voltage keeps its footprint and pins, so its nets keep their
+    # wires. Rerouted after such swaps on its registers, a clock leaf came out 5 ps slower (run top-20).
     set nets {}
     foreach inst $changed {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [vt_swap [dict get $before $name] [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
@@ -62,6 +66,11 @@ proc eco_finish {} {
     global_route -end_incremental
     global_connect
     route_changed_nets
+}
+
+proc vt_swap {old new} {
+    set pattern {_ASAP7_75t_(L|R|SL)$}
+    expr {[regsub $pattern $old {}] eq [regsub $pattern $new {}]}
 }
 
 # A new cell can cover the access point of an untouched neighbour's pin, and the router then stops with
@@ -96,8 +105,9 @@ proc route_changed_nets {} {
 # A leaf whose register pins see more than the given slew at SS gets a BUFx16f as its driver. Given a larger
 # master, a leaf that has a BUFx16f already gets that one: at the top two leaves of 26 and 31 registers behind
 # BUFx16f had 64 and 69 ps (run top-15).
-proc upsize_clock_leaves {limit {largest BUFx16f_ASAP7_75t_L}} {
-    set leaf_master BUFx16f_ASAP7_75t_L
+# With direct set, every leaf over the limit gets the largest master at once, for a flow with one round.
+proc upsize_clock_leaves {limit {largest BUFx16f_ASAP7_75t_L} {direct 0}} {
+    set leaf_master [expr {$direct ? $largest : "BUFx16f_ASAP7_75t_L"}]
     set upsized 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue

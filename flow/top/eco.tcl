@@ -21,7 +21,8 @@ set dbu [$block getDbUnitsPerMicron]
 # them their slew. A bar of 250 ps took 129 nets in run top-16's database, most of them port inputs behind
 # an INVx1 at 250 to 290 ps, and would have put a stage on each of those paths; 290 took 20.
 set signal_limit 290.0
-set clock_limit 55.0
+set partition_limit 135.0   ;# ps, partition inputs carry 150 ps
+set clock_limit 52.0
 set split_limit 61.0
 set repeater BUFx16f_ASAP7_75t_L
 
@@ -66,7 +67,9 @@ proc off_partitions {x y} {
 
 # SIGNAL SLEW
 # A net whose farthest load lies more than 60 um from its driver gets a BUFx16f half way to its loads. A
-# shorter net gets a BUFx16f as its driver where that is a smaller buffer.
+# shorter net gets a BUFx16f as its driver where that is a smaller buffer, and one driven by a gate gets a
+# BUFx16f right behind the gate. Partition inputs are held to 135 ps, because their limit is 150 ps: run
+# top-20 left one at 213 ps behind an INVx1.
 set repeated 0
 set upsized 0
 set index 0
@@ -75,15 +78,19 @@ foreach net [$block getNets] {
     set driver ""
     set loads {}
     set worst 0.0
+    set over 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
         } elseif {[$iterm isInputSignal]} {
             lappend loads $iterm
-            set worst [expr {max($worst, [pin_slew $iterm])}]
+            set slew [pin_slew $iterm]
+            set worst [expr {max($worst, $slew)}]
+            set limit [expr {[[[$iterm getInst] getMaster] isBlock] ? $partition_limit : $signal_limit}]
+            if {$slew > $limit} { set over 1 }
         }
     }
-    if {$worst <= $signal_limit || $driver eq "" || ![llength $loads]} continue
+    if {!$over || $driver eq "" || ![llength $loads]} continue
     lassign [pin_xy $driver] dx dy
     set cx 0.0
     set cy 0.0
@@ -109,21 +116,27 @@ foreach net [$block getNets] {
             [$net getName] $worst $far [[$driver getInst] getName] $master $repeater]
         incr upsized
     } else {
-        puts [format "ECO: %s %.0f ps, %.0f um, driven by %s (%s): left as it is" \
+        lassign [off_partitions $dx $dy] x y
+        insert_buffer -buffer_cell $repeater -load_pins [lmap iterm $loads { sta_pin $iterm }] \
+            -location [list $x $y] -buffer_name eco_rep_$index -net_name eco_rep_net_$index
+        puts [format "ECO: %s %.0f ps, %.0f um from %s (%s): buffer behind it" \
             [$net getName] $worst $far [[$driver getInst] getName] $master]
+        incr repeated
+        incr index
     }
 }
 puts "ECO: $repeated signal repeaters, $upsized signal drivers upsized"
 
 # CLOCK SLEW
-# Leaves over the limit get a larger driver first. Where the driver is a BUFx24 already, the net is limited by
-# its wire: a BUFx24 clock repeater 70 um from four registers gave them 63 to 67 ps at SS (run top-16). The
-# registers over 61 ps at SS (about 59 ps at TT: run top-16's worst pin read 66.6 ps at SS, 64.6 at TT) get a
-# BUFx16f of their own at their centroid, which delays them by one stage; the repair below sees that stage.
-# A lower bar of 58 ps also split a 31-register leaf whose far register read 59.8 ps at SS. The new buffer's
-# input and the net's new wire then took that leaf's other registers from 58 to 73 ps (run top-17, first
-# try), so a leaf inside the limit at TT is left as it is.
-upsize_clock_leaves $clock_limit BUFx24_ASAP7_75t_L
+# Leaves over 52 ps at SS get a BUFx24 as their driver at once: in run top-20 two leaves of 26 and 31
+# registers behind BUFx8 read 68 and 74 ps, and a BUFx16f left them at 66 and 72. Where the driver is a
+# BUFx24 already, the net is limited by its wire: a BUFx24 clock repeater 70 um from four registers gave
+# them 63 to 67 ps at SS (run top-16). The registers over 61 ps at SS (about 59 ps at TT: run top-16's worst
+# pin read 66.6 ps at SS, 64.6 at TT) get a BUFx16f of their own at their centroid, which delays them by one
+# stage; the repair below sees that stage. A lower bar of 58 ps also split a 31-register leaf whose far
+# register read 59.8 ps at SS. The new buffer's input and the net's new wire then took that leaf's other
+# registers from 58 to 73 ps (run top-17, first try), so a leaf inside the limit at TT is left as it is.
+upsize_clock_leaves $clock_limit BUFx24_ASAP7_75t_L 1
 set split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -153,10 +166,11 @@ foreach net [$block getNets] {
 puts "ECO: $split clock nets split"
 
 # REPAIR
-# Setup is repaired to 3 ps and hold to 6 ps, which leaves sign-off at FF above 4 ps of hold and room for
-# the partitions timed flat. The buffer limit keeps the round local.
+# Setup is repaired to 3 ps and hold to 9 ps. The reroute of the changed nets took 3 ps of hold in run
+# top-20 (6 ps repaired, 3.4 ps at sign-off), and sign-off at FF must keep 4.1 ps. The buffer limit keeps
+# the round local.
 repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 6 -max_buffer_percent 5
+repair_timing -hold -hold_margin 9 -max_buffer_percent 5
 move_off_partitions
 eco_finish
 
