@@ -101,5 +101,26 @@ with both.
 Partial sign-off
 ----------------
 
-``signoff run signoff/bfe_top.toml --only slack,clocks,electrical,corners,parasitics`` on this run's database
-(below) was run to see the timing checks before run top-21.
+``signoff run signoff/bfe_top.toml --only slack,clocks,electrical,corners,parasitics -j 4`` on this run's
+database (29 minutes) passed slack (setup +7.0 ps, hold +3.4 ps), corners and parasitics, and failed two
+checks::
+
+   FAIL  electrical   11 of 13 items passed, 1191 s
+           fail slew/func/SS: 1 pins over; worst u_part0/desc_data[92] 0.2127 ns (at most 0.15)
+   FAIL  clocks       7 of 10 items passed, 1764 s
+           fail port_skew/func/SS/clk: 0.048048 ns (at most 0.04705), g_pipe[7].u_port.in_data[102]$_DFF_P_/CLK at 0.7235, mean 0.7716; 4 of 1688 port registers over
+           fail slew/func/TT: 66.365 ps (at most 60), g_pipe[1].u_spine.desc_valid$_SDFF_PN0_/CLK; 16 of 4330 pins over
+
+- The partition input sat behind an INVx1 at 213 ps already on the routed database. The round looked only
+  for pins over 290 ps, the bar for the 320 ps limit of plain cells, and partition inputs carry 150 ps.
+- The 16 clock pins lie on two leaves of the ``clk_regs`` tree (26 and 31 registers of the decoder and the
+  read-back merge) behind BUFx8, at 68 and 74 ps at SS after detailed route. The round gave them BUFx16f,
+  which the release flow's later rounds would have raised to BUFx24, and they ended at 66 and 72 ps.
+- Hold was repaired to 6 ps and read 3.3 ps after the reroute, below release 1.0's 4.1 ps.
+
+Fixes in ``flow/top/eco.tcl``: partition inputs are held to 135 ps (a BUFx16f behind a gate that drives one
+over), clock leaves over 52 ps at SS get a BUFx24 at once, and hold is repaired to 9 ps. Cells that only
+change threshold voltage keep their nets' wires, since they keep their footprint. On this run's routed
+database the changed round put a buffer behind ``g_pipe[0].u_spine.desc_data[92]``'s INVx1, upsized 8 clock
+leaf drivers and repaired 65 hold endpoints with 141 buffers, 218 changed cells and 387 nets to route; it was
+stopped before detailed routing, so its result was not measured here.
