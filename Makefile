@@ -388,3 +388,4 @@ include tests/scan_top.mk
 include scripts/drc_window.mk
 include formal/mutants/mutants.mk
 include scripts/correlate.mk
+include scripts/sram_views.mk
