@@ -237,7 +237,8 @@ scan-shift-fault: $(SCAN_NETLIST)
 early: $(PART_DIR)/3_place.odb
 	signoff run signoff/$(PART).toml --early $< --out build/signoff/flow-early
 
-ci-flow: report-place early check-floorplan-fault check-floorplan check-netlist check-netlist-fault fourstate fourstate-fault
+ci-flow: report-place early check-floorplan-fault check-floorplan check-netlist check-netlist-fault fourstate fourstate-fault \
+	sram-arcs sram-arcs-fault
 
 # CI
 # The sign-off command's lock, design, bench, coverage and mutant checks, then the partition through global
@@ -356,7 +357,7 @@ signoff-revb-top: $(SIGNOFF_DIR)/bfe_top_revb.pass
 # parasitics, in a folder of its own.
 own-checks: top-build revb-top-build
 	$(MAKE) -j1 check-targets-part check-targets-top check-targets-fault fourstate fourstate-fault \
-		top-scan-shift top-scan-shift-fault
+		top-scan-shift top-scan-shift-fault sram-arcs-fault
 	$(MAKE) -j1 top-scan-shift SCAN_TOP_NETLIST=$(REVB_TOP_DIR)/6_final.v SCAN_PART_DIR=$(REVB_PART_DIR) \
 		SCAN_TOP_DIR=build/checks/scan_top_revb
 	$(MAKE) -j1 flat-timing flat-timing-fault FLAT_SIDE_BY_SIDE=0
