@@ -315,31 +315,32 @@ revb-top-build: top-build revb-build
 	$(MAKE) revb-top-db revb-top-gds revb-top-views
 
 # SIGN-OFF RUNS
-$(SIGNOFF_DIR)/hash/bfe_part: part-build FORCE
-	$(call stamp,signoff/bfe_part.toml signoff/bfe_part.limits.toml $(SIGNOFF_SOURCES) $(PART_DIR)/1_synth.v \
-		$(PART_DIR)/6_final.odb $(PART_DIR)/$(PART).gds,$(SIGNOFF_FLAGS))
+$(SIGNOFF_DIR)/hash/bfe_part: part-build $$(SRAM_LIBS) sram-arcs FORCE
+	$(call stamp,signoff/bfe_part.toml signoff/bfe_part.limits.toml $(SIGNOFF_SOURCES) $(SRAM_LIBS) \
+		$(PART_DIR)/1_synth.v $(PART_DIR)/6_final.odb $(PART_DIR)/$(PART).gds,$(SIGNOFF_FLAGS))
 
 $(SIGNOFF_DIR)/bfe_part.pass: $(SIGNOFF_DIR)/hash/bfe_part
 	$(call run_signoff,bfe_part,bfe_part,$(PART_SIGNOFF_JOBS))
 
-$(SIGNOFF_DIR)/hash/revb: revb-build FORCE
-	$(call stamp,signoff/bfe_part_revb.toml signoff/bfe_part.limits.toml $(SIGNOFF_SOURCES) \
+$(SIGNOFF_DIR)/hash/revb: revb-build $$(SRAM_LIBS) sram-arcs FORCE
+	$(call stamp,signoff/bfe_part_revb.toml signoff/bfe_part.limits.toml $(SIGNOFF_SOURCES) $(SRAM_LIBS) \
 		$(REVB_DIR)/rtl/.patched $(REVB_PART_DIR)/1_synth.v $(REVB_PART_DIR)/6_final.odb $(PART_DIR)/6_final.odb \
 		$(REVB_PART_DIR)/$(PART).gds,$(SIGNOFF_FLAGS))
 
 $(SIGNOFF_DIR)/revb.pass: $(SIGNOFF_DIR)/hash/revb
 	$(call run_signoff,revb,bfe_part_revb,$(PART_SIGNOFF_JOBS))
 
-TOP_SIGNOFF_COMMON = signoff/bfe_top.limits.toml signoff/bfe_top.common.toml $(SIGNOFF_SOURCES) $(TOP_DIR)/1_synth.v
+TOP_SIGNOFF_COMMON = signoff/bfe_top.limits.toml signoff/bfe_top.common.toml $(SIGNOFF_SOURCES) $(SRAM_LIBS) \
+	$(TOP_DIR)/1_synth.v
 
-$(SIGNOFF_DIR)/hash/bfe_top: top-build FORCE
+$(SIGNOFF_DIR)/hash/bfe_top: top-build $$(SRAM_LIBS) sram-arcs FORCE
 	$(call stamp,signoff/bfe_top.toml $(TOP_SIGNOFF_COMMON) $(TOP_DIR)/6_final.odb $(TOP_DIR)/$(TOP).gds \
 		$(foreach view,.lef .gds _slow.lib _typical.lib _fast.lib,$(PART_DIR)/$(PART)$(view)),$(SIGNOFF_FLAGS))
 
 $(SIGNOFF_DIR)/bfe_top.pass: $(SIGNOFF_DIR)/hash/bfe_top $(SIGNOFF_DIR)/bfe_part.pass
 	$(call run_signoff,bfe_top,bfe_top,$(TOP_SIGNOFF_JOBS))
 
-$(SIGNOFF_DIR)/hash/bfe_top_revb: revb-top-build FORCE
+$(SIGNOFF_DIR)/hash/bfe_top_revb: revb-top-build $$(SRAM_LIBS) sram-arcs FORCE
 	$(call stamp,signoff/bfe_top_revb.toml $(TOP_SIGNOFF_COMMON) $(REVB_TOP_DIR)/6_final.odb \
 		$(REVB_TOP_DIR)/$(TOP).gds $(TOP_DIR)/6_final.odb \
 		$(foreach view,.lef .gds _slow.lib _typical.lib _fast.lib,$(REVB_PART_DIR)/$(PART)$(view)),$(SIGNOFF_FLAGS))

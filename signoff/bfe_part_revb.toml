@@ -2,11 +2,14 @@ include = "signoff/bfe_part.limits.toml"
 design = "designs/bfe_part_revb.json"
 
 # SRAM MACROS
+# The kit's Liberty without its power groups (scripts/sram_views.mk), since power.macro_mw gives each SRAM's power
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "build/lib/sram/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { typical = "build/lib/sram/fakeram_256x128.lib" }
 
 # MODES
 [[mode]]

@@ -2,11 +2,14 @@ include = ["signoff/bfe_top.limits.toml", "signoff/bfe_top.common.toml"]
 design = "designs/bfe_top.json"
 
 # SRAM MACROS
+# The partition's SRAM views, the kit's Liberty without its power groups (scripts/sram_views.mk)
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "build/lib/sram/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { typical = "build/lib/sram/fakeram_256x128.lib" }
 
 # HARDENED PARTITION
 [[macro]]

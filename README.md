@@ -179,17 +179,26 @@ stamped inputs are unchanged are not made again, and a stage that was cut
 off before it wrote its output is made again in full. It can resume only
 where the build folder is kept, so a release run must stay on one machine.
 
+Sign-off reads the SRAMs' Liberty from build/lib/sram/, where `make
+sram-libs` writes the kit's files without their power groups
+(`scripts/sram_liberty.py`). The specification takes each 256x128 SRAM at
+1.4 mW and each 256x64 at 0.9 mW, and sign-off adds these figures from
+`power.macro_mw`, so the power that the kit's Liberty gives each SRAM, about
+3.0 mW, would count twice. The copies keep every other line of the kit's
+files, and each sign-off run waits for `make sram-arcs`, which compares their
+timing groups, related pins and tables with the kit's.
+
 Our own checks are the scan shift through every chain at both levels (`make
 scan-shift`, `top-scan-shift`, and `revb-scan` for revision B), the netlist
 and floorplan checks, the target checks (`scripts/check_targets.tcl`), the
 new-flip-flop clock check of revision B (`make check-revb-clock`), flat
-timing of the whole block in sta for both revisions (`scripts/flat_sta.tcl`)
-and the four-state simulation. Each has a fault target that shows it
-refusing a bad input made by a script in tests/cases/. No test input comes
-from elsewhere, so tests/fixtures/ does not exist. Outside `make signoff`,
-`make prove-mutants` and `make prove-mutants-arbitrary` run the mutant
-proofs from the zero and from an arbitrary start state, and `make
-top-drc-window` the routing-marker trace.
+timing of the whole block in sta for both revisions (`scripts/flat_sta.tcl`),
+the SRAM views' arc check (`make sram-arcs`) and the four-state simulation.
+Each has a fault target that shows it refusing a bad input made by a script
+in tests/cases/. No test input comes from elsewhere, so tests/fixtures/ does
+not exist. Outside `make signoff`, `make prove-mutants` and `make
+prove-mutants-arbitrary` run the mutant proofs from the zero and from an
+arbitrary start state, and `make top-drc-window` the routing-marker trace.
 
 `make handoff` collects into build/handoff/REVISION/LEVEL/ (REVISION `base`
 or `revb`, LEVEL `bfe_part` or `bfe_top`) the routed database (odb and DEF),
