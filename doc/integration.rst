@@ -144,17 +144,24 @@ Power
 The static IR-drop limit of 3% per rail is shared out between the levels,
 since their drops add: 1% to the partition and 2% to the top. Power is
 taken from the testbench's sustained workload, with each 256x128 SRAM at
-1.4 mW and each 256x64 at 0.9 mW.
+1.4 mW and each 256x64 at 0.9 mW. Sign-off reads the SRAMs' Liberty without
+its power groups (``make sram-libs``), so these figures are all that an SRAM
+itself counts.
 
 =====================  ========  ========  ========  =====  ===========
 Level                  Power     VDD drop  VSS drop  Limit  Run
 =====================  ========  ========  ========  =====  ===========
-``bfe_part``           49.3 mW   0.60%     0.66%     1%     release-1.0
-``bfe_part``, rev. B   49.4 mW   0.60%     0.66%     1%     release-1.0
-``bfe_top``            419.6 mW  1.08%     1.16%     2%     release-1.0
+``bfe_part``           19.4 mW   0.60%     0.66%     1%     sram-views
+``bfe_part``, rev. B   19.5 mW   0.60%     0.66%     1%     sram-views
+``bfe_top``            180.2 mW  0.43%     0.46%     2%     sram-views
 =====================  ========  ========  ========  =====  ===========
 
-The top's figure holds the eight partitions' power (394.7 mW of it). The
+Run release-1.0 read the kit's SRAM Liberty, which adds about 3.0 mW to each
+SRAM, and gave 49.3 mW, 49.4 mW and 419.6 mW with the same partition drops
+and 1.08% and 1.16% at the top. Its sign-off reports in the hand-off carry
+those figures.
+
+The top's figure holds the eight partitions' power (155.3 mW of it). The
 drops were computed with 140 bumps, 70 on each rail, one on the M9 strap of
 its rail nearest its place in a regular array, each feeding its strap at three
 points 6 um apart. Their positions are the ``[power]`` sources of

@@ -45,3 +45,4 @@ release-1.0,2026-12-27,bfe_part sign-off under --release from a clean checkout (
 release-1.0,2026-12-27,bfe_part_revb sign-off under --release from a clean checkout (sign-off figures),11.0,0.0,3.8,0,0,3186,22760
 release-1.0,2026-12-27,bfe_top sign-off under --release from a clean checkout (sign-off figures; flow hold 2.7),4.4,0.0,4.1,0,0,267860,31211
 release-1.0,2026-12-27,bfe_top_revb sign-off under --release from a clean checkout (sign-off figures),4.4,0.0,4.1,0,0,267860,31211
+sram-views,2026-12-28,power and ir of bfe_part and bfe_top on the release-1.0 layouts with the SRAM views (bfe_part 19.4 mW; bfe_top 180.2 mW),-,-,-,-,-,-,-

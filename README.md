@@ -186,7 +186,10 @@ sram-libs` writes the kit's files without their power groups
 `power.macro_mw`, so the power that the kit's Liberty gives each SRAM, about
 3.0 mW, would count twice. The copies keep every other line of the kit's
 files, and each sign-off run waits for `make sram-arcs`, which compares their
-timing groups, related pins and tables with the kit's.
+timing groups, related pins and tables with the kit's. On the release-1.0
+layouts the partition's power falls from 49.3 to 19.4 mW and the top's from
+419.6 to 180.2 mW. The top's worst drop falls from 1.16% to 0.46%, and the
+partition's does not move (runs/sram-views.rst).
 
 Our own checks are the scan shift through every chain at both levels (`make
 scan-shift`, `top-scan-shift`, and `revb-scan` for revision B), the netlist
