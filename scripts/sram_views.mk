@@ -33,3 +33,6 @@ sram-arcs-fault: $(SRAM_LIB_DIR)/fakeram_256x64.lib
 		|| { cat $(SRAM_FAULT_DIR)/arcs.log; echo "sram_arcs failed, but not on the changed table"; exit 1; }
 	@grep '^FAIL sram_arcs' $(SRAM_FAULT_DIR)/arcs.log
 	@echo "sram_arcs refused the changed cell_rise value"
+
+# Every sign-off run reads the views, the early ones and CI's too.
+ci-bench ci-mutants early top-early: $(SRAM_LIBS)
