@@ -17,8 +17,10 @@ proc eco_start {{spef 5_route.spef} {summary route}} {
     global_route -start_incremental
 }
 
-# Only the nets of the changed cells lose their wires and are routed again.
-proc eco_finish {} {
+# Only the nets of the changed cells lose their wires and are routed again. With keep_vt_swaps set, a cell
+# that only changed its threshold voltage keeps its nets' wires, since it keeps its footprint and pins:
+# rerouted after such swaps on its registers, a clock leaf of the top came out 5 ps slower (run top-20).
+proc eco_finish {{keep_vt_swaps 0}} {
     global before
     set block [ord::get_db_block]
     set changed {}
@@ -47,12 +49,12 @@ proc eco_finish {} {
     }
     check_placement -verbose
 
-    # A cell that only changed its threshold voltage keeps its footprint and pins, so its nets keep their
-    # wires. Rerouted after such swaps on its registers, a clock leaf came out 5 ps slower (run top-20).
     set nets {}
     foreach inst $changed {
         set name [$inst getName]
-        if {[dict exists $before $name] && [vt_swap [dict get $before $name] [[$inst getMaster] getName]]} continue
+        if {$keep_vt_swaps && [dict exists $before $name] && [vt_swap [dict get $before $name] [[$inst getMaster] getName]]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }

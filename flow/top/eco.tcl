@@ -172,6 +172,6 @@ puts "ECO: $split clock nets split"
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 9 -max_buffer_percent 5
 move_off_partitions
-eco_finish
+eco_finish 1
 
 write_db $build_dir/5_3_eco.odb
