@@ -46,3 +46,5 @@ release-1.0,2026-12-27,bfe_part_revb sign-off under --release from a clean check
 release-1.0,2026-12-27,bfe_top sign-off under --release from a clean checkout (sign-off figures; flow hold 2.7),4.4,0.0,4.1,0,0,267860,31211
 release-1.0,2026-12-27,bfe_top_revb sign-off under --release from a clean checkout (sign-off figures),4.4,0.0,4.1,0,0,267860,31211
 sram-views,2026-12-28,power and ir of bfe_part and bfe_top on the release-1.0 layouts with the SRAM views (bfe_part 19.4 mW; bfe_top 180.2 mW),-,-,-,-,-,-,-
+top-19-correlation,2026-12-28,release 1.0's top databases timed on the tree's and global route's estimates against their extraction (no build),-50.2,-170.8,-36.0,0,0,267860,30305
+top-20-route,2026-12-28,top with fitted wire estimates and one local ECO round (flow summary after the round; partial sign-off failed port skew and two slews),7.0,0.0,3.3,0,0,267860,33961

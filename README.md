@@ -136,6 +136,34 @@ release-1.0:
   prove-mutants-arbitrary-fault` show each miter finding a difference
   without the rule.
 
+## Release 1.1 in preparation
+
+Release 1.1 changes the flow and the way sign-off counts SRAM power, not the
+RTL. It is not made yet: its run, `make -j4 signoff SIGNOFF_FLAGS=--release`
+from a fresh clone, has not been started, and release 1.0 above stays the
+current release. What has landed toward it:
+
+- The top's wire estimates are fitted to the extraction of release 1.0's
+  routed top (run top-19). The kit's values had placed every register's
+  clock 54 ps late after the tree and 89 ps late at global route.
+- The top's tree aims the port registers and each partition's clock pin at
+  offsets measured on the extraction, and the repairs after the tree and at
+  global route use margins derived from the same measurement.
+- One local ECO round replaces the three rounds of release 1.0, two of which
+  routed every net again. Run top-20 built the top in 2 h 2 min from the
+  partition's views, against 5 h 8 min in run release-1.0, and ended at
+  +7.0 ps setup and +3.3 ps hold with one round.
+- Sign-off reads the SRAMs' Liberty without its power groups, so that each
+  SRAM counts exactly the specification's 1.4 or 0.9 mW (run sram-views).
+  On release 1.0's layouts the partition's power falls from 49.3 to 19.4 mW,
+  the top's from 419.6 to 180.2 mW, and the top's worst drop from 1.16% to
+  0.46%. The release 1.0 figures in the table above count each SRAM at about
+  4.4 or 3.9 mW.
+
+Run top-21 builds the top with the fixes that run top-20's partial sign-off called for
+(port registers, clock leaves, partition inputs and the hold margin of the
+round); its results are not in yet.
+
 ## Build and test
 
 Tools used as installed on the machine: Yosys (with read_slang), OpenROAD
@@ -166,14 +194,17 @@ its inputs, so a second invocation resumes where the first stopped. Every
 tool run is logged with its wall time and peak memory in build/stages.tsv.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars.
 
-On a machine of 15 cores and 47 GB the partition takes 1 h to 1 h 22 min
-from synthesis to its views, and each partition sign-off 12 to 21 minutes.
-The top's build takes 4 h 25 min to 5 h 8 min from the partition's views
-(detailed route 50 to 78 minutes, the two full ECO rounds 52 to 68 minutes
-each, and the third 44 to 59), and each top sign-off 87 to 107 minutes
-(29 to 33 GB), one after the other. In run release-1.0 the whole took
-9 h 31 min of working time in two invocations (runs/release-1.0.rst),
-longer than one working session. It may be stopped at any point and resumed
+On a machine of 15 cores and 47 GB (AMD EPYC) the partition takes 1 h to
+1 h 22 min from synthesis to its views, and each partition sign-off 12 to 21
+minutes. With the flow of release 1.0 the top's build took 4 h 25 min to
+5 h 8 min from the partition's views, with three ECO rounds, and the whole
+run 9 h 31 min of working time in two invocations (runs/release-1.0.rst).
+The present flow built the top in 2 h 2 min with one ECO round (run top-20:
+detailed route 41 minutes, the round 40), and each top sign-off takes 87 to
+107 minutes (29 to 33 GB), one after the other. The whole run is expected to
+take about 6 h 30 min on that machine; no release run of the present flow
+has been made yet. Each stage's wall time and peak memory go to
+build/stages.tsv, and build/machine.txt names the machine. It may be stopped at any point and resumed
 by giving the same command again in the same folder: stages and passes whose
 stamped inputs are unchanged are not made again, and a stage that was cut
 off before it wrote its output is made again in full. It can resume only
@@ -216,11 +247,12 @@ from it.
 Stage targets are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco`, `final`, `gds` and `views` for the partition, and `top-place`,
 `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-gds` and
-`top-views` for the top. The top's ECO runs in three rounds, `5_3_eco`,
-`5_4_eco` and `5_5_eco`, each on the parasitics of the database before it.
-The first two repair the whole top and route every net again; the third
-(`flow/top/eco3.tcl`) fixes only the nets near a slew limit and the
-endpoints within 3 ps of a miss, and routes only the nets of the cells that
-it adds or resizes. The top reads the partition's hand-off views as
+`top-views` for the top. Each level has one ECO round after detailed route
+(`5_3_eco`), on the routed database's own extraction. It fixes the nets near
+a slew limit and the endpoints near a miss, and routes again only the nets
+of the cells that it adds or resizes; no stage routes every net again. The
+top's wire estimates are fitted to the extraction of a routed top
+(`flow/top/rc.tcl`, `make correlate`; doc/plan.rst, "Parasitic estimates").
+The top reads the partition's hand-off views as
 they lie in build/bfe_part, so `make views` comes first. `build/` holds every
 generated file and is not committed.
