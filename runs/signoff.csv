@@ -8,7 +8,7 @@ bfe_part,excepted_endpoints,0
 bfe_part,exceptions,2
 bfe_part,hold_slack_ns,0.003689
 bfe_part,period_ns,0.941
-bfe_part,power_mw,49.34
+bfe_part,power_mw,19.412
 bfe_part,setup_slack_ns,0.019557
 bfe_part,synth_cells,14346
 bfe_part,timed_endpoints,15434
