@@ -23,7 +23,7 @@ bfe_part_revb,excepted_endpoints,0
 bfe_part_revb,exceptions,2
 bfe_part_revb,hold_slack_ns,0.003795
 bfe_part_revb,period_ns,0.941
-bfe_part_revb,power_mw,49.3856
+bfe_part_revb,power_mw,19.4576
 bfe_part_revb,setup_slack_ns,0.010993
 bfe_part_revb,synth_cells,14519
 bfe_part_revb,timed_endpoints,15440
