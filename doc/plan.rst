@@ -118,10 +118,10 @@ One clock, ``clk``, drives every register and macro. Mode ``func`` runs it at
   together. Its insertion delay is 248 to 388 ps at SS (run part-06).
 - At the top, the tree builder builds the tree of the top's own registers,
   and every clock gate and leaf of registers is then padded to a common
-  arrival. The port registers' leaves are then padded so that their mean
-  lies 14 ps behind the mean of all registers on the tree's estimate, which
-  is where the extraction puts them at the mean (see "Parasitic
-  estimates"). No clock stage is added after detailed route.
+  arrival. The port registers' leaves are then padded toward 23 ps behind
+  the mean of all registers on the tree's estimate, since the extraction
+  puts them that much further ahead (see "Parasitic estimates"). No clock
+  stage is added after detailed route.
 - The partitions are fed by a spine of their own from the clock port, down
   the middle channel and then east and west under their clock pins. Their
   pins must arrive at the top's mean arrival less the partition's insertion
@@ -221,17 +221,21 @@ after detailed route, which is local.
 Two clock offsets remain that the fit does not remove, and the tree is
 built to absorb them:
 
-- The port registers' clocks sat 14 ps further ahead of the mean of all
-  registers on the extraction than on the tree's estimate, so the tree aims
-  their mean 14 ps behind the mean of all registers.
+- The port registers' clocks sat 14 ps (release 1.0) and 23 ps (run top-20)
+  further ahead of the mean of all registers on the extraction than on the
+  tree's estimate, so the tree aims their mean 23 ps behind the mean of all
+  registers, measured at the midpoint of early and late arrival as sign-off
+  measures it.
 - The partition spine runs in the strip under the partitions, where its wires
   carry more coupling than the average that the fit gives. Each partition's
   clock pin arrived later against the top's registers than estimated, by
   12 ps plus 10 ps for each spine stage between the strip's middle and the
-  pin (22 ps beside the middle, 52 ps at the ends). Each pin is aimed that much ahead
-  of its target. Partition inputs are therefore not part of the hold margin
-  above, and global route still reads their hold 54 ps better than the
-  extraction does.
+  pin (22 ps beside the middle, 52 ps at the ends). Each pin is aimed that
+  much ahead of its target, on its late arrival. The late arrival runs about
+  20 ps behind the midpoint at the pins, so the partitions land early: 27 to
+  50 ps ahead of the top's registers at SS in run top-21, which the boundary
+  budgets absorb. Partition inputs are therefore not part of the hold margin
+  above.
 
 Floorplan
 ---------
