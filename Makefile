@@ -276,9 +276,11 @@ check-netlist-fault: $(PART_DIR)/1_synth.odb
 # partition run beside the top's build. A top sign-off holds about 28 GB, so the two run one after the other,
 # and only once the top's last router has finished. Each sign-off that passes leaves NAME.pass, stamped by
 # the content of what it reads, so a second invocation goes on where the first stopped.
-# make signoff SIGNOFF_FLAGS=--release applies the release bars.
+# make signoff SIGNOFF_FLAGS=--release applies the release bars. The configurations named in SIGNOFF_RECORD
+# write their figures to runs/signoff.csv, for a run after a change that moves them.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?=
 PART_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 8
 SIGNOFF_SOURCES = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh constraints/*.sdc designs/*.json)) \
@@ -288,9 +290,9 @@ SIGNOFF_SOURCES = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh constra
 define run_signoff
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $@
-	@echo "signoff run signoff/$(2).toml $(SIGNOFF_FLAGS)"
-	@-$(TIMED) $@ signoff run signoff/$(2).toml $(SIGNOFF_FLAGS) -j $(3) --out $(SIGNOFF_DIR)/$(1) \
-		> $(SIGNOFF_DIR)/$(1).log 2>&1
+	@echo "signoff run signoff/$(2).toml $(SIGNOFF_FLAGS) $(if $(filter $(2),$(SIGNOFF_RECORD)),--record)"
+	@-$(TIMED) $@ signoff run signoff/$(2).toml $(SIGNOFF_FLAGS) $(if $(filter $(2),$(SIGNOFF_RECORD)),--record) \
+		-j $(3) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1
 	@grep -E '^[A-Z/]+ ' $(SIGNOFF_DIR)/$(1).log
 	@tail -1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS' || { echo "signoff/$(2).toml is not signed off"; exit 1; }
 	@touch $@
