@@ -76,14 +76,18 @@ proc vt_swap {old new} {
 }
 
 # A new cell can cover the access point of an untouched neighbour's pin, and the router then stops with
-# DRT-1231 on that pin (runs top-11 and top-13). The nets on the named pin's cell lose their wires too, and
-# the router runs again, up to eight times.
+# DRT-1231 on that pin (runs top-11, top-13 and top-21). The nets on the named pin's cell lose their wires
+# too, and the router runs again, up to eight times. The error itself carries only its number, so the pin is
+# read from the router's log, which is teed into a string.
 proc route_changed_nets {} {
     set block [ord::get_db_block]
     set_thread_count $::route_threads
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -verbose 1} message]} break
-        if {$attempt == 8 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt == 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
             error $message
         }
         set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
