@@ -31,7 +31,8 @@ After the tree's repair    +15.8              +16.9
 Global route, after        -19.0 (-35)        +12.4
 repair
 Detailed route, extracted  -52.6 (-247)       -13.9 (-142)
-After the ECO round        FINAL_SETUP        FINAL_HOLD
+ECO round, estimate        +4.6               +9.2
+before its reroute
 =========================  =================  =================
 
 The ECO round repaired 18 setup and 66 hold endpoints (84 cells resized, 72 of them threshold-voltage swaps,
@@ -71,4 +72,17 @@ Tree                   +8.5 (+47.4)     +19.5 (+57.7)
 Global route           -8.0 (+35.3)     +15.2 (+30.8)
 =====================  ===============  ===============
 
-SIGNOFF_SECTION
+ECO round and DRT-1231
+----------------------
+
+The round's router stopped in its third pass, 35 minutes in::
+
+   [ERROR DRT-1231] Pin u_counters.g_pipe\[1\].drops\[17\]$_SDFF_PN0_/SE does not have access point
+   Error: eco.tcl, 175 DRT-1231
+
+The register was not among the changed cells. ``route_changed_nets`` was to clear that cell's nets and route
+again, but the Tcl error carries only ``DRT-1231``, and the pin's name is only in the log, so the retry
+raised the error again. The router's output is now teed into a string (``utl::teeStringBegin``) and the pin
+read from it. The same round was started again with that fix at 04:02 UTC; since its inputs are unchanged,
+it is expected to meet the same error in the same pass and then route a second time, which costs about 35
+minutes more than a round without it.

@@ -160,9 +160,33 @@ current release. What has landed toward it:
   0.46%. The release 1.0 figures in the table above count each SRAM at about
   4.4 or 3.9 mW.
 
-Run top-21 builds the top with the fixes that run top-20's partial sign-off called for
-(port registers, clock leaves, partition inputs and the hold margin of the
-round); its results are not in yet.
+Run top-20's partial sign-off (`--only slack,clocks,electrical,corners,parasitics`)
+passed slack (+7.0 ps setup, +3.4 ps hold) and failed port skew (4 of 1,688
+port registers 48.1 ps ahead of the mean, against 47.05 ps), clock slew
+(66.4 ps at TT on two leaves) and one partition input's slew (213 ps). Run
+top-21 rebuilt the top from the tree with the fixes that followed. Its
+routed database had every port register within 39.9 ps of the mean at SS
+and 26.7 ps at FF, with no clock stage after detailed route. Its ECO round
+then stopped in the router with DRT-1231 on an untouched register's pin, as
+in runs top-11 and top-13, before the retry that this job asks for could
+read the pin's name; that read is fixed, and the round is being run again
+(runs/top-21-route.rst).
+
+Still open for release 1.1:
+
+- The release run itself. The partition's figures are recorded in
+  runs/signoff.csv from whole sign-offs of release 1.0's partitions with the
+  SRAM views (only `power_mw` moved). The partition's flow changed only in
+  the ECO router's retry and a named thread count, so its result is expected
+  to equal release 1.0's; the release run will show whether it does. The
+  top's figures move with the new flow and the SRAM
+  views, and neither top configuration has a whole sign-off on the new flow
+  yet, so the release run records them:
+  `make -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD="bfe_top bfe_top_revb"`.
+- No whole top sign-off, flat timing or own check has run on the new flow's
+  top yet.
+- An ECO round that meets DRT-1231 routes twice, which adds about 35
+  minutes and would take the top's build past the 2 h 30 min target.
 
 ## Build and test
 
