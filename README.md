@@ -187,6 +187,17 @@ Still open for release 1.1:
   top yet.
 - An ECO round that meets DRT-1231 routes twice, which adds about 35
   minutes and would take the top's build past the 2 h 30 min target.
+- The port registers' stage moved them about 9 ps on the tree's estimate,
+  not the 23 ps aimed at, since a BUFx16f on a short net adds less than the
+  30 ps that the count assumes. They stayed 7 ps inside the limit in run
+  top-21.
+- The partition pins land 27 to 50 ps ahead of the top's registers at SS,
+  because the spine correction, fitted on midpoint arrivals, is applied to
+  the late arrival. The boundary held in run top-21.
+- A top run of sign-off's `power` check counts each partition at 0 mW, with
+  no error, when the partition's own run read no GDS (an `--only power,ir`
+  run; runs/sram-views.rst). A whole partition run reads its GDS, so the
+  figures of `make signoff` are not affected.
 
 ## Build and test
 
