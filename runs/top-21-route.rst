@@ -83,6 +83,10 @@ The round's router stopped in its third pass, 35 minutes in::
 The register was not among the changed cells. ``route_changed_nets`` was to clear that cell's nets and route
 again, but the Tcl error carries only ``DRT-1231``, and the pin's name is only in the log, so the retry
 raised the error again. The router's output is now teed into a string (``utl::teeStringBegin``) and the pin
-read from it. The same round was started again with that fix at 04:02 UTC; since its inputs are unchanged,
-it is expected to meet the same error in the same pass and then route a second time, which costs about 35
-minutes more than a round without it.
+read from it. The same round was started again with that fix at 04:02 UTC. With its inputs unchanged it met
+the same error in the same pass, 35 minutes in, and went on::
+
+   [ERROR DRT-1231] Pin u_counters.g_pipe\[1\].drops\[17\]$_SDFF_PN0_/SE does not have access point
+   ECO: the router stopped on u_counters.g_pipe\[1\].drops\[17\]$_SDFF_PN0_/SE; 5 nets of u_counters.g_pipe\[1\].drops\[17\]$_SDFF_PN0_ routed again
+
+The second detailed route of the same session then started from the first passes again.
