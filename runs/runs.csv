@@ -49,3 +49,4 @@ sram-views,2026-12-28,power and ir of bfe_part and bfe_top on the release-1.0 la
 top-19-correlation,2026-12-28,release 1.0's top databases timed on the tree's and global route's estimates against their extraction (no build),-50.2,-170.8,-36.0,0,0,267860,30305
 top-20-route,2026-12-28,top with fitted wire estimates and one local ECO round (flow summary after the round; partial sign-off failed port skew and two slews),7.0,0.0,3.3,0,0,267860,33961
 top-21-route,2026-12-28,top from the tree with the port-register aim and root delay loop (routed and extracted; the ECO round stopped on DRT-1231 and is run again),-52.6,-246.7,-13.9,0,0,267860,34542
+top-21-route,2026-12-28,ECO round of run top-21 with the DRT-1231 retry (second route of the session stuck at 308 violations on gated clock nets; flow summary),5.9,0.0,-5.3,0,308,267860,34698

@@ -13,6 +13,9 @@ the top from its placement (the same as run top-20's, which it repeated) with th
 It ran in build/bfe_top_b beside run top-20's last stages, a partial sign-off, CI and the partitions'
 sign-offs, so its wall times are longer than an unloaded run's. Same machine as run top-20.
 
+.. image:: top-21-route.png
+   :width: 100%
+
 Tree
 ----
 
@@ -89,4 +92,29 @@ the same error in the same pass, 35 minutes in, and went on::
    [ERROR DRT-1231] Pin u_counters.g_pipe\[1\].drops\[17\]$_SDFF_PN0_/SE does not have access point
    ECO: the router stopped on u_counters.g_pipe\[1\].drops\[17\]$_SDFF_PN0_/SE; 5 nets of u_counters.g_pipe\[1\].drops\[17\]$_SDFF_PN0_ routed again
 
-The second detailed route of the same session then started from the first passes again.
+The second detailed route of the same session then started from the first passes again, and did not
+converge: 3,600 violations after its first pass, 683 and 620 after the next two, and 308 from the fourth pass
+to the 64th, where the router gives up without an error. The round took 82 minutes, and make went on to the
+final database::
+
+   [INFO DRT-0199]   Number of violations = 308.
+
+=====================  ==========  =========================================================
+Violation              Count       Where
+=====================  ==========  =========================================================
+Metal Spacing          244         M1 and M2, against VDD and VSS rails and ICG pins
+Short                  36
+Lef58EolKeepOut, Cut   28
+spacing and others
+=====================  ==========  =========================================================
+
+Every violation lies on a gated clock net at a clock gate's output or its first buffer
+(``clknet_0_u_counters.g_pipe[N].drop_clk`` 33, ``clknet_0_g_pipe[N].u_spine.out_clk`` 29,
+``g_pipe[N].u_spine.desc_clk`` 19 and others), spread along the strip from x = 37 to 874 um. These are nets
+that carry the tree's double-spacing rule and that the round did not change. Run top-20's round, which
+routed once, ended with 0 violations. The final flow summary read +5.9 ps setup and -5.3 ps hold at FF.
+
+This run is a failure of the retry, not of the estimates: the routed database before the round had its
+port registers inside the limit and its partition inputs clean. The second ``detailed_route`` in one
+session appears to start from a state that the first left behind; the router is to be run again in a
+session of its own after DRT-1231, from the database written before it (open).

@@ -167,13 +167,21 @@ port registers 48.1 ps ahead of the mean, against 47.05 ps), clock slew
 top-21 rebuilt the top from the tree with the fixes that followed. Its
 routed database had every port register within 39.9 ps of the mean at SS
 and 26.7 ps at FF, with no clock stage after detailed route. Its ECO round
-then stopped in the router with DRT-1231 on an untouched register's pin, as
-in runs top-11 and top-13, before the retry that this job asks for could
-read the pin's name; that read is fixed, and the round is being run again
-(runs/top-21-route.rst).
+met DRT-1231 on an untouched register's pin in the router's third pass, as
+runs top-11 and top-13 had. The round read the pin from the router's log,
+cleared that cell's five nets and routed again in the same session, as
+this job asks, but the second route did not converge: it stopped after 64
+passes with 308 spacing violations on gated clock nets at clock-gate
+outputs, which the round had not changed, and the flow read -5.3 ps of hold
+(runs/top-21-route.rst). Run top-20's round, which routed once, ended
+clean. The flow as it stands therefore fails wherever DRT-1231 appears.
 
 Still open for release 1.1:
 
+- The router's retry after DRT-1231. The next step is to write the
+  database and run the second route in a session of its own, and to try it
+  on run top-21's routed database, where the error recurs in the same pass.
+  Until that works, a release run would fail at the top's ECO round.
 - The release run itself. The partition's figures are recorded in
   runs/signoff.csv from whole sign-offs of release 1.0's partitions with the
   SRAM views (only `power_mw` moved). The partition's flow changed only in
@@ -185,8 +193,9 @@ Still open for release 1.1:
   `make -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD="bfe_top bfe_top_revb"`.
 - No whole top sign-off, flat timing or own check has run on the new flow's
   top yet.
-- An ECO round that meets DRT-1231 routes twice, which adds about 35
-  minutes and would take the top's build past the 2 h 30 min target.
+- An ECO round that meets DRT-1231 routes twice: run top-21's round took
+  82 minutes against run top-20's 40, which takes the top's build past the
+  2 h 30 min target.
 - The port registers' stage moved them about 9 ps on the tree's estimate,
   not the 23 ps aimed at, since a BUFx16f on a short net adds less than the
   30 ps that the count assumes. They stayed 7 ps inside the limit in run
