@@ -59,7 +59,7 @@ shift at both levels of both revisions, the netlist and floorplan checks,
 the target checks at both levels, flat timing of both revisions, the
 four-state simulation and the new-flip-flop clock check of revision B.
 `make handoff` then collected both revisions at both levels (see "Build and
-test"). signoff/pending is empty. CI (`.ci/run`, on a clean clone with an
+test"). signoff/pending was empty at release 1.0. CI (`.ci/run`, on a clean clone with an
 empty HOME) passed on the release commit `2d08f23` and on `672eb63`, which
 adds the release run's record and figures; later commits change README.md
 only.
@@ -101,7 +101,7 @@ The table in runs/release-1.0.rst sets them side by side.
 | Revision B, scan | every register in a chain | partition 8 chains (chain 0 406 long), top 16 chains with 30,298 flops, 0 wrong bits; a cut chain is refused | `make revb-scan`, `top-scan-shift` |
 | Revision B, top | SIGNOFF PASS, nothing of the top changed | SIGNOFF PASS, 31 checks, frozen 27 of 27 (0 changes), +4.4 ps / +4.1 ps, 420.0 mW, IR drop 1.08% / 1.16% | sign-off (`bfe_top_revb`) |
 
-No sign-off item is open, and signoff/pending is empty. What is open is
+No sign-off item of release 1.0 is open. What is open is
 outside sign-off: the known weaknesses below, and the mutant proofs' two
 uncovered start cases (reset registers that start independently of each
 other, and `scan_en` other than 0). Known weaknesses, with figures from run
@@ -178,7 +178,8 @@ clean. The flow as it stands therefore fails wherever DRT-1231 appears.
 
 Still open for release 1.1:
 
-- The router's retry after DRT-1231. The next step is to write the
+- The router's retry after DRT-1231, with the routing and hold misses that
+  it left in run top-21 (signoff/pending). The next step is to write the
   database and run the second route in a session of its own, and to try it
   on run top-21's routed database, where the error recurs in the same pass.
   Until that works, a release run would fail at the top's ECO round.
