@@ -59,10 +59,10 @@ shift at both levels of both revisions, the netlist and floorplan checks,
 the target checks at both levels, flat timing of both revisions, the
 four-state simulation and the new-flip-flop clock check of revision B.
 `make handoff` then collected both revisions at both levels (see "Build and
-test"). signoff/pending was empty at release 1.0. CI (`.ci/run`, on a clean clone with an
-empty HOME) passed on the release commit `2d08f23` and on `672eb63`, which
-adds the release run's record and figures; later commits change README.md
-only.
+test"). signoff/pending was empty at release 1.0. CI (`.ci/run`, on a
+clean clone with an empty HOME) passed on the release commit `2d08f23` and
+on `672eb63`, which adds the release run's record and figures. The work
+toward release 1.1 below came after them.
 
 Revision B (ECT fast failover) is an ECO of the partition in eco/revb: a
 patch of the frozen RTL, a netlist patch worked out against a new synthesis
