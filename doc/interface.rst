@@ -156,10 +156,11 @@ Bits         Field             Description
 the DA ways, SA ways and ECT row when the I-SID lookup hits. A word counts as
 read when its macro is read for this lookup, hit or not. With ``da_hit``
 clear, ``multicast``, ``down``, ``fallback`` and ``forward`` are 0.
-``set``, ``ect_valid`` and ``failover`` come from the ECT slot whenever the
-I-SID lookup hits, and ``rpfc`` is set when RPFC was applied (step 6), whatever
-its outcome. ``sa_hit`` reports the SA lookup on every hit
-of the I-SID lookup, whether or not RPFC applies.
+``set`` gives the set used, and ``ect_valid`` and ``failover`` the ECT slot's
+bits, whenever the I-SID lookup hits. All three are 0 for a slot that counts
+as not valid (step 4). ``rpfc`` is set when RPFC was applied (step 6),
+whatever its outcome. ``sa_hit`` reports the SA lookup on every hit of the
+I-SID lookup, whether or not RPFC applies.
 
 An error result (kind ``10``) has every other bit 0. It answers a descriptor of
 type ``01`` or ``11``, and a configuration packet on pipes 1 to 7.
@@ -263,7 +264,7 @@ Bits         Field         Description
 [143:142]    ``type``      ``10``
 [141:139]    ``opcode``    See below
 [138:137]    ``table``     ``00`` I-SID, ``01`` B-MAC, ``10`` ECT, ``11`` nickname
-[136:134]    ``way``       Way of an I-SID or B-MAC entry, else ignored
+[136:134]    ``way``       Way of an I-SID or B-MAC entry, 0 in a nickname write, else ignored
 [133:126]    ``address``   Row of a table entry, or register address
 [125:124]    ``part``      32-bit part of a table read
 [123:120]    reserved      Ignored
@@ -281,6 +282,9 @@ Opcode        Name             Action
 others        \-               Answered with status error
 ============  ===============  ===========================================================
 
+Fields that a packet's opcode does not use, and data bits above the width of
+the entry or register, are ignored.
+
 Configuration answer
 --------------------
 
@@ -289,7 +293,7 @@ Bits         Field         Description
 ===========  ============  ===========================================================
 [63:62]      ``kind``      ``01``
 [61:60]      ``status``    ``00`` done, ``01`` busy, ``10`` error
-[59:58]      ``ecc``       Table read only: ``00`` clean, ``01`` corrected, ``10`` uncorrectable
+[59:58]      ``ecc``       Table read only: ``00`` clean, ``01`` corrected, ``10`` uncorrectable, ``00`` for a nickname read
 [57:55]      ``opcode``    The packet's opcode
 [54:32]      reserved      0 (bit 50, the reserved lookup bit, is never used here)
 [31:0]       ``data``      Read data, else 0
@@ -315,6 +319,10 @@ once, so every copy applies the same writes in the same order.
   error, but it is still sent and still takes a credit.
 - The top keeps one credit per queue place of each partition. A credit returns
   when a write leaves that partition's queue, applied or discarded.
+- A packet sampled at edge *t* counts a write as held by a partition when the
+  partition applies or discards it at edge *t* or later. The refusal for lack
+  of credit (rule 2 below), the busy answer to a table read and the write
+  status count all use this count.
 
 A write is answered as follows, in this order:
 
@@ -328,8 +336,8 @@ Busy is sticky. Every write after a refused one is refused too, until a resume
 packet clears busy. Software sends resume only after it has received the busy
 answer and every answer to the writes that it sent before. The writes applied
 are then always an in-order prefix of those sent, and software resends from the
-first refused write. A register read, a table read and a lookup leave busy
-unchanged.
+first refused write. Busy refuses only writes. A register read, a register
+write, a table read and a lookup leave it unchanged.
 
 Table reads
 ~~~~~~~~~~~
@@ -342,10 +350,11 @@ returns the nickname in [19:0] and ignores ``way``, ``address`` and ``part``.
 Partition 0 reads the entry in the packet's own slot, so a table read never
 delays a lookup.
 
-A table read is answered busy, with ``ecc`` and data 0, while partition 0 holds a write
-that has been sent but not yet applied or discarded. Otherwise it returns the
-entry after every write sent before the read and after none sent after it.
-A read of a way beyond the table's ways is answered with status error.
+A table read is answered busy, with ``ecc`` and data 0, while partition 0
+holds a write, counted as under Writes. Otherwise it returns the entry after
+every write sent before the read and after none sent after it. A read of a
+way beyond the table's ways is answered with status error, unless it is
+answered busy.
 
 Registers
 ~~~~~~~~~
@@ -353,7 +362,7 @@ Registers
 ==========  ====================  ===============================================
 Address     Register              Content
 ==========  ====================  ===============================================
-``0x00``    write status          [0] busy; [11:8] writes not yet applied in the fullest partition (0 to 8)
+``0x00``    write status          [0] busy; [11:8] writes held in the fullest partition, counted as under Writes (0 to 8)
 ``0x01``    configuration         [2:0] ``BMAC_WAYS``; [7:4] queue depth (8)
 ``0x02``    error injection       [6:0] first bit, [7] first enable, [14:8] second bit, [15] second enable
 ``0x10+p``  drop counter, pipe p  Lookup results with ``drop`` set
@@ -368,15 +377,17 @@ write is answered error for its way. Two fields that name the same bit invert
 it once. Reset clears the register. This places a
 single or double error in one entry, so that software can test the SEC-DED
 path. A bit number beyond the word (64 and above for an I-SID word) is
-ignored. A nickname write clears the register and is not changed.
+ignored. A nickname write clears the register and is not changed. Software
+writes the register only when every write that it has sent is answered,
+because a refused write that is sent again after it takes the injection.
 
 Any other address is answered with status error. The counters are 32 bits
 wide, wrap at 2^32, and are cleared by reset only. A result is counted in the
 cycle in which it is driven. A counter read returns the count as it stands at
 edge *t* + 2, where *t* is the edge at which the packet is sampled.
-The counters are exact for a pipe on which no descriptor was sampled in the 14
-cycles before the read; results driven around the read may or may not be
-counted.
+That count holds the results driven after edge *t* + 1 and earlier, and none
+driven later. The counters are exact for a pipe on which no descriptor was
+sampled in the 14 cycles before the read.
 
 Ordering
 --------
@@ -389,8 +400,10 @@ Where requests meet on one resource, the outcome is as follows.
   depends on the traffic of that pipe (drain bound below).
 - Table read against write: exact, as given under table reads.
 - Write against write: applied in the order sent, in every partition.
-- Write status against writes: the outstanding count is taken at edge *t* + 2
-  of the read packet.
+- Write status against writes: a status read sampled at edge *t* returns the
+  count of edge *t*, as under Writes.
+- Register packets: a register read returns the register after every packet
+  sampled before it.
 
 Drain bound
 ~~~~~~~~~~~
@@ -403,9 +416,10 @@ slots empty for writes to drain, or writes become busy.
 A descriptor sampled by the partition's input register at edge *e* reads the
 I-SID ways at edge *e* + 1, the ECT row at edge *e* + 4 and the B-MAC ways at
 edges *e* + 4 (DA) and *e* + 5 (SA), and uses the nickname between edges *e* + 3
-and *e* + 4. A table read uses the same edges for its own table. Any other
-configuration packet on pipe 0 reads nothing in partition 0. A macro does one
-read or one write at each edge.
+and *e* + 4. A table read reads every way of its table at those edges,
+whatever its way. Any other configuration packet on pipe 0 reads nothing in
+partition 0, and descriptors of type ``01`` and ``11`` read nothing. A macro
+does one read or one write at each edge.
 
 When no pipe carries more than 6 descriptors in any 14 consecutive cycles, the
 B-MAC ways of every partition are free in at least 2 of any 14 consecutive
@@ -475,12 +489,12 @@ Port               Dir    Width   Description
 ``desc_data``      in     144     Descriptor, as at the top, type ``11`` after the rewrite on pipes 1 to 7
 ``res_valid``      out    1       Result valid
 ``res_data``       out    64      Result
-``wr_valid``       in     1       Write valid
+``wr_valid``       in     1       Write valid, may be 1 in consecutive cycles
 ``wr_table``       in     2       Table, as in the packet
 ``wr_way``         in     3       Way
 ``wr_addr``        in     8       Row
-``wr_data``        in     128     Encoded word (I-SID in [63:0]), or the nickname in [19:0]
-``wr_credit``      out    1       One pulse for every write that leaves the queue
+``wr_data``        in     128     Encoded word (I-SID in [63:0]), or the nickname in [19:0], other bits are ignored
+``wr_credit``      out    1       One pulse for every write that leaves the queue. Writes cleared by reset give no pulse
 ``scan_en``        in     1       Scan shift enable
 ``scan_in``        in     8       Scan chain inputs
 ``scan_out``       out    8       Scan chain outputs
@@ -496,16 +510,18 @@ is sampled by the partition's input register (edge 0):
 - ``res_valid`` and ``res_data`` are driven after edge 9.
 - A table read (type ``10``, opcode ``001``) reads its macro at the same edge
   as a lookup's first read of that table (edge 1 for I-SID, edge 4 for B-MAC
-  and ECT) and returns its answer the same way. Any other type ``10`` packet
-  is answered with a configuration answer whose status is done, whose opcode
-  is the packet's and whose data is 0, which the top replaces.
+  and ECT) and returns its answer the same way. A table read of a way beyond
+  the partition's ways is answered with status error, ``ecc`` 0 and data 0.
+  Any other type ``10`` packet is answered with a configuration answer whose
+  status is done, whose opcode is the packet's and whose data is 0, which the
+  top replaces.
 - The partition's write register samples a write at edge *t* + 3 at the
   earliest, where *t* is the edge at which the top's port register sampled the
   write's packet. A table read sent two or more cycles ahead of it has then
-  already read its macro, or reads it at the first edge at which the write
-  could be applied, which the read wins.
-- A write sampled on ``wr_valid`` at edge *w* may be applied at edge *w* + 1 at
-  the earliest. ``wr_credit`` pulses after the edge at which the write leaves
-  the queue, plus one register.
-- ``rst_n`` is registered once inside the partition; the partition is in reset
-  from the edge after that register samples 0.
+  already read its macro.
+- A write sampled on ``wr_valid`` at edge *w* joins the queue at edge *w* + 1
+  and is applied at edge *w* + 2 at the earliest. ``wr_credit`` is 1 in the
+  cycle after the edge at which the write leaves the queue.
+- ``rst_n`` is registered once inside the partition. The partition is in reset
+  from the edge after that register samples 0, and out of reset from the edge
+  after it samples 1, at which it can sample a descriptor.
