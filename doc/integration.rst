@@ -19,9 +19,8 @@ both revisions at both levels into build/handoff/REVISION/LEVEL/, with
 REVISION ``base`` or ``revb`` and LEVEL ``bfe_part`` or ``bfe_top``. Every
 file comes from the final databases and the sign-off runs that passed on
 them, and ``build/handoff/manifest.tsv`` lists each one with its size,
-SHA-256 and the make target that made it. In run release-1.0 it collected
-100 files, 25 in each of the four folders, after SIGNOFF PASS under
-``--release`` at all four configurations.
+SHA-256 and the make target that made it. Each folder holds 29 files, and a
+level whose sign-off did not pass is not collected.
 
 ==============================  ==================================================
 File                            Content
@@ -32,7 +31,7 @@ File                            Content
 ``LEVEL_SS.lib`` and so on      Timing model at SS, TT and FF, one corner a file
 ``LEVEL.v``                     Final netlist
 ``spef/LEVEL_C.spef``           Parasitics at each extraction corner C (SS, TT, FF)
-``sdc/LEVEL_MODE.sdc``          Constraints of mode ``func`` and ``shift``
+``sdc/LEVEL_MODE_C.sdc``        Constraints of mode ``func`` and ``shift`` at corner C
 ``timing/``                     Setup and hold reports of the final sign-off, both
                                 modes at SS and FF, with ``summary.txt``
 ``ir/VDD.log``, ``ir/VSS.log``  Static IR drop of each rail, with the power used
@@ -87,6 +86,18 @@ The pipe budgets count from the clock at the block's port registers, as the
 sign-off command measures it: the mean clock arrival at every register of the
 block is the reference, and each port register must lie within 5% of the
 period (47.05 ps) of it.
+
+Each hand-off SDC gives every port budget the clock pin of one register as
+its ``-reference_pin``: the register whose arrival sign-off's own session of
+that mode and corner found nearest the mean on the final layout. The pin
+differs between corners, so each corner has its own file. A file reads on its
+own in an SDC timer after the level's final netlist, the kit's standard-cell
+Liberty of its corner and the macros' views (the SRAMs' Liberty in the
+partition, the partition's models ``bfe_part_C.lib`` at the top), and is
+timed with propagated clocks and the level's SPEF, as sign-off timed it. The
+top's ``rst_n`` alone counts from the clock at the block pin. The
+constraints that sign-off reads (constraints/ in the repository) find the
+register with the sign-off command's own helper, and do not read without it.
 
 =======================  ==========================  ====================
 Port                     Delay outside the block     Mode

@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import shutil
 import sys
 
@@ -20,6 +21,7 @@ LEVELS = [
 ]
 MODES = ["func", "shift"]
 TIMING_CORNERS = ["SS", "FF"]
+SDC_CORNERS = ["SS", "TT", "FF"]
 EXTRACTION_CORNERS = ["SS", "TT", "FF"]
 RAILS = ["VDD", "VSS"]
 
@@ -38,7 +40,9 @@ def files_of(level, build, signoff, targets):
     for corner in EXTRACTION_CORNERS:
         files.append((f"{signoff}/parasitics/{corner}.spef", f"spef/{level}_{corner}.spef", targets["signoff"]))
     for mode in MODES:
-        files.append((f"constraints/{level}_{mode}.sdc", f"sdc/{level}_{mode}.sdc", "committed"))
+        for corner in SDC_CORNERS:
+            files.append(((f"constraints/{level}_{mode}.sdc", f"{signoff}/timing/{mode}/{corner}/effective.sdc", corner),
+                          f"sdc/{level}_{mode}_{corner}.sdc", targets["signoff"]))
         for corner in TIMING_CORNERS:
             for check in ["setup", "hold"]:
                 files.append((f"{signoff}/timing/{mode}/{corner}/{check}.rpt",
@@ -67,6 +71,43 @@ def timing_summary(report, level, revision):
     return "\n".join(lines) + "\n"
 
 
+# HAND-OFF CONSTRAINTS
+# The committed SDC takes its port reference from the sign-off command's helper, which picks at each corner the
+# register clock pin nearest the mean arrival. Hand-off files name that pin, as sign-off's session at the same
+# mode and corner chose it, so that they read in any timer without the helper.
+HELPER_SOURCE = re.compile(r"^source\s+\S*/signoff/sdc\.tcl\s*$")
+HELPER_CALL = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+REFERENCE = re.compile(r"-reference_pin\s+(\[get_pins\s+\{[^}]*\}\])")
+
+
+def resolved_sdc(committed, effective, corner):
+    pins = set(REFERENCE.findall(open(effective).read()))
+    if len(pins) != 1:
+        raise ValueError(f"{effective} names {len(pins)} reference pins, not one")
+    pin = pins.pop()
+
+    lines = []
+    variable = None
+    for line in open(committed):
+        if HELPER_SOURCE.match(line.strip()):
+            continue
+        call = HELPER_CALL.match(line.strip())
+        if call:
+            variable, clock = call.groups()
+            lines.append(f"# Port budgets count from the clock pin of the register nearest the mean arrival at {corner}\n")
+            continue
+        if variable:
+            line = line.replace(f"{{*}}${variable}", f"-clock {clock} -reference_pin {pin}")
+        lines.append(line)
+    text = "".join(lines)
+
+    if variable is None:
+        raise ValueError(f"{committed} has no at_mean_arrival")
+    if f"${variable}" in text or "signoff" in text or "at_mean_arrival" in text:
+        raise ValueError(f"{committed} still depends on the helper after the reference is written out")
+    return text
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -81,16 +122,28 @@ def main():
     args = parser.parse_args()
 
     missing = []
+    unresolved = []
     rows = []
     for revision, level, build, signoff, targets in LEVELS:
         folder = os.path.join(args.out, revision, level)
         for source, name, target in files_of(level, build, signoff, targets):
-            if not os.path.isfile(source):
-                missing.append(source)
+            sources = source[:2] if isinstance(source, tuple) else (source,)
+            absent = [path for path in sources if not os.path.isfile(path)]
+            if absent:
+                missing.extend(absent)
                 continue
             destination = os.path.join(folder, name)
             os.makedirs(os.path.dirname(destination), exist_ok=True)
-            shutil.copyfile(source, destination)
+            if isinstance(source, tuple):
+                try:
+                    text = resolved_sdc(*source)
+                except ValueError as error:
+                    unresolved.append(str(error))
+                    continue
+                with open(destination, "w") as handle:
+                    handle.write(text)
+            else:
+                shutil.copyfile(source, destination)
             rows.append((destination, target))
 
         # The summary is written only from a report whose verdict is a pass.
@@ -105,9 +158,11 @@ def main():
                 handle.write(timing_summary(report, level, revision))
             rows.append((summary, "handoff"))
 
-    if missing:
+    if missing or unresolved:
         for source in missing:
             print(f"HANDOFF missing: {source}")
+        for problem in unresolved:
+            print(f"HANDOFF unresolved: {problem}")
         print("HANDOFF FAIL")
         sys.exit(1)
 

@@ -282,12 +282,15 @@ arbitrary start state, and `make top-drc-window` the routing-marker trace.
 `make handoff` collects into build/handoff/REVISION/LEVEL/ (REVISION `base`
 or `revb`, LEVEL `bfe_part` or `bfe_top`) the routed database (odb and DEF),
 GDS, LEF, Liberty at SS, TT and FF, the final netlist, the SPEF of each
-extraction corner, the SDC of each mode, the setup and hold reports of the
-final sign-off in both modes at SS and FF with a summary, the static IR
-report of each rail with the power that it used, and sign-off's report, with
-`build/handoff/manifest.tsv` giving each file's size, SHA-256 and the make
-target that made it. doc/integration.rst says what chip integration takes
-from it.
+extraction corner, the SDC of each mode at SS, TT and FF, the setup and hold
+reports of the final sign-off in both modes at SS and FF with a summary, the
+static IR report of each rail with the power that it used, and sign-off's
+report, with `build/handoff/manifest.tsv` giving each file's size, SHA-256
+and the make target that made it. Each hand-off SDC is the committed one
+with the port reference written out as the register clock pin that
+sign-off's session of that mode and corner chose (`scripts/handoff.py`), so
+that it reads without the sign-off command. doc/integration.rst says what
+chip integration takes from it.
 
 Stage targets are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco`, `final`, `gds` and `views` for the partition, and `top-place`,
