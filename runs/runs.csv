@@ -50,3 +50,5 @@ top-19-correlation,2026-12-28,release 1.0's top databases timed on the tree's an
 top-20-route,2026-12-28,top with fitted wire estimates and one local ECO round (flow summary after the round; partial sign-off failed port skew and two slews),7.0,0.0,3.3,0,0,267860,33961
 top-21-route,2026-12-28,top from the tree with the port-register aim and root delay loop (routed and extracted; the ECO round stopped on DRT-1231 and is run again),-52.6,-246.7,-13.9,0,0,267860,34542
 top-21-route,2026-12-28,ECO round of run top-21 with the DRT-1231 retry (second route of the session stuck at 308 violations on gated clock nets; flow summary),5.9,0.0,-5.3,0,308,267860,34698
+handoff-sdc,2026-12-28,bfe_part sign-off from a clean build folder on an Intel Xeon machine; hand-off SDC read without the sign-off command (sign-off figures),19.6,0.0,3.7,0,0,3178,22666
+handoff-sdc,2026-12-28,bfe_part_revb sign-off from the same build; hand-off SDC read without the sign-off command (sign-off figures),11.0,0.0,3.8,0,0,3186,22760

@@ -125,6 +125,11 @@ release-1.0:
   timing can take inside a block.
 - Every figure through the SRAMs rests on their typical-only timing views and
   is an estimate.
+- Release 1.0's hand-off SDC files are the committed constraints, which
+  source the sign-off command's helper for their port reference, so they read
+  only where that command is installed. From commit `416ec51` on, `make
+  handoff` writes each mode at SS, TT and FF with the reference pin that
+  sign-off chose (runs/handoff-sdc.rst); release 1.0 has no such files.
 - Two partition mutants and one top mutant (the test enable of one B-MAC
   way's result gate held at 1) survive the sign-off mutant checks. Each
   changes the ports only on back-to-back descriptors, which the interface
@@ -204,6 +209,13 @@ Still open for release 1.1:
 - The partition pins land 27 to 50 ps ahead of the top's registers at SS,
   because the spine correction, fitted on midpoint arrivals, is applied to
   the late arrival. The boundary held in run top-21.
+- The hand-off SDC files with their reference written out were read without
+  the sign-off command and matched sign-off's constraints at both revisions
+  of the partition (runs/handoff-sdc.rst). The top's twelve files have not
+  been read yet, since no top of the present flow has a final database and
+  a sign-off. The top's rows in signoff/pending name hold at FF and the
+  router's rule markers from run top-21's flow reports; they are still to be
+  split by item against a sign-off report of the top.
 - A top run of sign-off's `power` check counts each partition at 0 mW, with
   no error, when the partition's own run read no GDS (an `--only power,ir`
   run; runs/sram-views.rst). A whole partition run reads its GDS, so the
@@ -241,7 +253,9 @@ tool run is logged with its wall time and peak memory in build/stages.tsv.
 
 On a machine of 15 cores and 47 GB (AMD EPYC) the partition takes 1 h to
 1 h 22 min from synthesis to its views, and each partition sign-off 12 to 21
-minutes. With the flow of release 1.0 the top's build took 4 h 25 min to
+minutes. On a machine of the same size with an Intel Xeon at 2.0 GHz, the
+partition took 2 h 5 min, with detailed route at 55 minutes against 34, and
+each partition sign-off 23 to 24 minutes (run handoff-sdc). With the flow of release 1.0 the top's build took 4 h 25 min to
 5 h 8 min from the partition's views, with three ECO rounds, and the whole
 run 9 h 31 min of working time in two invocations (runs/release-1.0.rst).
 The present flow built the top in 2 h 2 min with one ECO round (run top-20:
