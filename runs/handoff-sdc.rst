@@ -93,12 +93,38 @@ partition's ``4_cts.odb``, where the helper returns ``-clock clk`` alone), the h
 
    /tmp/so-early/timing/func/SS/effective.sdc names 0 reference pins, not one
 
-Not run
+The top
 -------
 
-The top's twelve files were not read: no top database of this flow exists on this machine yet. The top's
-rebuild from the same commit, which started after the partition's views at 21:07 UTC, was in its detailed
-route's second optimization pass at 23:25 UTC, with every flow figure up to
-global route equal to run top-21's (after the tree +15.8 ps setup and +16.9 ps hold, at global route -19.0
-ps and +12.4 ps). ``make handoff`` therefore ends with ``HANDOFF FAIL`` for the missing top files, after
-writing both partition folders (29 files each).
+The top's twelve files were read the same way on run top-22's tops (runs/top-22-signoff.rst), built from
+``e9d08b4`` on an AMD EPYC machine: the base top from its whole sign-off, revision B from its ``--only
+timing`` run, whose sessions write the same ``effective.sdc``. ``make handoff``'s writer
+(``scripts/handoff.py``) was run once the timing checks had reported. The session script was the one above
+with ``link_design bfe_top``, the top's final netlist and sign-off SPEF, and the partition's model of the
+corner (``bfe_part_slow.lib``, ``_typical`` or ``_fast`` of the revision) added to the SRAM views.
+
+======================  ==========  ==============  ====================  ====================
+Level                   Files       Read errors     Port delays           Lines that differ
+======================  ==========  ==============  ====================  ====================
+``bfe_top``             6           0               3,425 in each         0 in each
+``bfe_top``, rev. B     6           0               3,425 in each         0 in each
+======================  ==========  ==============  ====================  ====================
+
+Of the 3,425 port delays, 3,424 name the reference pin; ``rst_n`` counts from the clock at the block pin, as
+the committed constraints set it. Both revisions chose the same pins, the same in both modes:
+
+==========  ==================================================
+Corner      ``bfe_top``, both revisions
+==========  ==================================================
+SS          ``g_pipe[4].u_spine.desc_data[18]$_DFF_P_/CLK``
+TT          ``u_counters.g_pipe[7].drops[27]$_SDFF_PN0_/CLK``
+FF          ``u_counters.g_pipe[1].misses[30]$_SDFF_PN0_/CLK``
+==========  ==================================================
+
+The committed ``constraints/bfe_top_func.sdc``, read the same way on revision B at SS, stops at once::
+
+   Error: bfe_top_func.sdc, 35 couldn't read file "/opt/signoff/sdc.tcl": no such file or directory
+
+Neither top gives SIGNOFF PASS on this build (runs/top-22-signoff.rst), so ``make handoff`` still ends with
+``HANDOFF FAIL`` for them: it writes a timing summary only from a passing report. The hand-off SDC files
+themselves do not depend on the verdict.
