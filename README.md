@@ -184,7 +184,7 @@ clean. The flow as it stands therefore fails wherever DRT-1231 appears.
 Still open for release 1.1:
 
 - The router's retry after DRT-1231, with the routing and hold misses that
-  it left in run top-21 (signoff/pending). The next step is to write the
+  it left in runs top-21 and top-22 (signoff/pending). The next step is to write the
   database and run the second route in a session of its own, and to try it
   on run top-21's routed database, where the error recurs in the same pass.
   Until that works, a release run would fail at the top's ECO round.
@@ -194,11 +194,20 @@ Still open for release 1.1:
   the ECO router's retry and a named thread count, so its result is expected
   to equal release 1.0's; the release run will show whether it does. The
   top's figures move with the new flow and the SRAM
-  views, and neither top configuration has a whole sign-off on the new flow
+  views, and neither top configuration has passed sign-off on the new flow
   yet, so the release run records them:
   `make -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD="bfe_top bfe_top_revb"`.
-- No whole top sign-off, flat timing or own check has run on the new flow's
-  top yet.
+- Run top-22 rebuilt both levels of both revisions at `e9d08b4` from a clean
+  build folder and gave the base top the present flow's first whole sign-off
+  (runs/top-22-signoff.rst): SIGNOFF FAIL, on clock pin slew and partition input slew,
+  with hold open (-4.9 ps at FF) and the routing check not yet reported. Every flow figure
+  equalled run top-21's. Besides the hold and routing misses that the ECO
+  round's retry left, sign-off found 24 register clock pins at 72.5 ps
+  against 60 ps at TT and two partition inputs of `u_part0` at up to
+  235.4 ps against 150 ps at SS, which run top-21's changes did not clear.
+  Revision B of the top was timed only (`--only timing`, the same items and
+  figures). signoff/pending names each failing item with its figure. No
+  flat timing or own check has run on the new flow's top yet.
 - An ECO round that meets DRT-1231 routes twice: run top-21's round took
   82 minutes against run top-20's 40, which takes the top's build past the
   2 h 30 min target.
@@ -209,13 +218,10 @@ Still open for release 1.1:
 - The partition pins land 27 to 50 ps ahead of the top's registers at SS,
   because the spine correction, fitted on midpoint arrivals, is applied to
   the late arrival. The boundary held in run top-21.
-- The hand-off SDC files with their reference written out were read without
-  the sign-off command and matched sign-off's constraints at both revisions
-  of the partition (runs/handoff-sdc.rst). The top's twelve files have not
-  been read yet, since no top of the present flow has a final database and
-  a sign-off. The top's rows in signoff/pending name hold at FF and the
-  router's rule markers from run top-21's flow reports; they are still to be
-  split by item against a sign-off report of the top.
+- The hand-off SDC files with their reference written out read without the
+  sign-off command and match sign-off's constraints at both levels of both
+  revisions, on the partitions of run handoff-sdc and the tops of run
+  top-22 (runs/handoff-sdc.rst).
 - A top run of sign-off's `power` check counts each partition at 0 mW, with
   no error, when the partition's own run read no GDS (an `--only power,ir`
   run; runs/sram-views.rst). A whole partition run reads its GDS, so the
@@ -255,7 +261,9 @@ On a machine of 15 cores and 47 GB (AMD EPYC) the partition takes 1 h to
 1 h 22 min from synthesis to its views, and each partition sign-off 12 to 21
 minutes. On a machine of the same size with an Intel Xeon at 2.0 GHz, the
 partition took 2 h 5 min, with detailed route at 55 minutes against 34, and
-each partition sign-off 23 to 24 minutes (run handoff-sdc). With the flow of release 1.0 the top's build took 4 h 25 min to
+each partition sign-off 23 to 24 minutes (run handoff-sdc). Run top-22, on
+an AMD EPYC, took 56 minutes for the partition and 2 h 44 min for the top
+from the partition's views, with the ECO round's second route (81 minutes). With the flow of release 1.0 the top's build took 4 h 25 min to
 5 h 8 min from the partition's views, with three ECO rounds, and the whole
 run 9 h 31 min of working time in two invocations (runs/release-1.0.rst).
 The present flow built the top in 2 h 2 min with one ECO round (run top-20:
