@@ -52,4 +52,4 @@ top-21-route,2026-12-28,top from the tree with the port-register aim and root de
 top-21-route,2026-12-28,ECO round of run top-21 with the DRT-1231 retry (second route of the session stuck at 308 violations on gated clock nets; flow summary),5.9,0.0,-5.3,0,308,267860,34698
 handoff-sdc,2026-12-28,bfe_part sign-off from a clean build folder on an Intel Xeon machine; hand-off SDC read without the sign-off command (sign-off figures),19.6,0.0,3.7,0,0,3178,22666
 handoff-sdc,2026-12-28,bfe_part_revb sign-off from the same build; hand-off SDC read without the sign-off command (sign-off figures),11.0,0.0,3.8,0,0,3186,22760
-top-22-signoff,2026-12-29,bfe_top whole sign-off of the present flow's top rebuilt from e9d08b4 (sign-off figures; routing markers from the router's report of the ECO round),6.4,0.0,-4.9,0,308,267860,34698
+top-22-signoff,2026-12-29,bfe_top whole sign-off of the present flow's top rebuilt from e9d08b4 (sign-off figures; 0 markers at sign-off against the router's 308 on non-default-rule clock nets),6.4,0.0,-4.9,0,0,267860,34698

@@ -42,12 +42,19 @@ Sign-off
 ``signoff run signoff/bfe_top_revb.toml --only timing -j 4`` on revision B of the top (28 minutes). Revision
 B's whole run, which would have had to wait for the base one's memory, was not made in this session.
 
-At 06:10 UTC, when this record was written, the base top's run had reported every check but routing,
-levels, goals and record; its routing check was in its second pass over the die's strips, 96 minutes in.
-Checks that passed: lock, size, design, equiv, structure, rtl, bench, coverage, gatesim, mutants, grid,
-placement, macros, lvs, crossings, power, parasitics, corners, drc, ir, exceptions, constrained and sdc
-(frozen, rebuilt and antenna not applicable). Failed: electrical and clocks; open (on the list): slack. The
-top's verdict is therefore SIGNOFF FAIL, whatever the routing check gives.
+The base top's run took 2 h (7,172 s to its routing check, the last), with the rows of the earlier
+signoff/pending::
+
+   SIGNOFF FAIL bfe_top (not signed off): 25 passed; failed: routing, clocks, electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... cell_area_um2=5516.3 wire_length_um=1.0172e+06 power_mw=180.65 period_ns=0.941 setup_slack_ns=0.006446 hold_slack_ns=-0.004908 ...
+
+The routing check found no marker, open or short (``rules`` 0 violations, ``opens`` 0 of 36,235 nets,
+``shorts`` 0), and failed only its pending row ("nothing fails under the pending row
+bfe_top*:routing:rules/*: remove the row"). It notes that nets with a non-default rule were held to the
+LEF's spacing, not to that rule's: the router's 308 markers lie on gated clock nets that carry the tree's
+double-spacing rule, and whether each breaks only that rule was not traced. ``record`` compares with runs/signoff.csv, which
+holds release 1.0's figures: cell area 5516.3 against 5256.8 um2 and power 180.65 against 419.62 mW (release
+1.0 counted each SRAM's Liberty power as well, runs/sram-views.rst).
 
 Every check of the timing group gave the same items and figures in both configurations. The misses:
 
@@ -64,9 +71,8 @@ Item                          Figure (both configurations, both modes)
                               ``u_part0/wr_data[96]`` 208.1 ps, ``u_part1/wr_data[32]`` 153.1 ps
 ``electrical: slew/MODE/TT``  ``u_part0/wr_data[32]`` 229.0 ps, ``u_part0/wr_data[96]`` 203.4 ps
 ``electrical: slew/MODE/FF``  ``u_part0/wr_data[32]`` 226.0 ps, ``u_part0/wr_data[96]`` 201.5 ps
-``routing: rules/RULE/LAYER``  Not yet reported by sign-off. The router's own report of the ECO round
-                              gives 20 rule and layer pairs, from Metal Spacing on M2 (142) and M1 (97)
-                              to single markers; each has a row in signoff/pending with that count.
+``record: cell_area_um2``     5516.3 um2, recorded 5256.8 (base top; revision B's record not run)
+``record: power_mw``          180.65 mW, recorded 419.62 (base top)
 ============================  ==========================================================================
 
 The hold figure is the flow's own -5.3 ps within 0.4 ps. The clock slew and partition input slew misses
@@ -74,19 +80,16 @@ were not in the flow's reports that the earlier rows rested on. Run top-20's par
 the same two items with smaller figures (66.4 ps on two leaves, 213 ps at one partition input); run top-21's
 changes to the tree and the ECO round did not clear them on this layout.
 
-signoff/pending now names each of these items with its figure, one row for each item (the two
-configurations share a row, since their figures are the same), so that any other miss at the top ends in
-SIGNOFF FAIL. The routing rows rest on the router's report, not on sign-off's routing check, which may name
-other rule and layer pairs or find shorts in its own trace (item ``shorts``, which has no row); either
-would end in SIGNOFF FAIL.
+signoff/pending now names each failing item with its figure, one row for each item (the two
+configurations share a row where their figures are the same), so that any other miss at the top ends in
+SIGNOFF FAIL. The routing rows are removed, since the item passes. With these rows every failing item of
+the base top's report is on the list; the run was not repeated with them.
 
 Not run
 -------
 
-- Revision B of the top was timed (``--only timing``), not run whole. Its routing rows rest on the base
-  top's routing check: revision B's database is the base top's final DEF read back onto a partition
-  abstract that is the base one to the byte (``make revb-top-db`` compares them), so the two have the same
-  wires. Its drc, lvs, power, ir, frozen and levels checks were not run on this build.
-- The base top's routing check had not reported when the rows were written (see above).
+- Revision B of the top was timed (``--only timing``), not run whole. Its database is the base top's final DEF read back onto a
+  partition abstract that is the base one to the byte (``make revb-top-db`` compares them), so the two have the same
+  wires. Its routing, record, drc, lvs, power and ir checks were not run on this build.
 - No own check (flat timing, scan shift at the top, target checks) was run on this build.
 - The second detailed route after DRT-1231, in a session of its own, is still not written.

@@ -183,8 +183,9 @@ clean. The flow as it stands therefore fails wherever DRT-1231 appears.
 
 Still open for release 1.1:
 
-- The router's retry after DRT-1231, with the routing and hold misses that
-  it left in runs top-21 and top-22 (signoff/pending). The next step is to write the
+- The router's retry after DRT-1231, with the hold miss and the router's
+  markers against the clock nets' spacing rule that it left in runs top-21
+  and top-22 (signoff/pending). The next step is to write the
   database and run the second route in a session of its own, and to try it
   on run top-21's routed database, where the error recurs in the same pass.
   Until that works, a release run would fail at the top's ECO round.
@@ -199,12 +200,14 @@ Still open for release 1.1:
   `make -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD="bfe_top bfe_top_revb"`.
 - Run top-22 rebuilt both levels of both revisions at `e9d08b4` from a clean
   build folder and gave the base top the present flow's first whole sign-off
-  (runs/top-22-signoff.rst): SIGNOFF FAIL, on clock pin slew and partition input slew,
-  with hold open (-4.9 ps at FF) and the routing check not yet reported. Every flow figure
-  equalled run top-21's. Besides the hold and routing misses that the ECO
-  round's retry left, sign-off found 24 register clock pins at 72.5 ps
+  (runs/top-22-signoff.rst): SIGNOFF FAIL, with hold open (-4.9 ps at FF).
+  Every flow figure equalled run top-21's. Sign-off's routing check found no
+  marker, open or short: it holds nets to the LEF's spacing, and the
+  router's 308 markers lie on clock nets with the tree's double-spacing
+  rule. Besides the hold miss, sign-off found 24 register clock pins at 72.5 ps
   against 60 ps at TT and two partition inputs of `u_part0` at up to
-  235.4 ps against 150 ps at SS, which run top-21's changes did not clear.
+  235.4 ps against 150 ps at SS, which run top-21's changes did not clear,
+  and `record` differs from release 1.0's recorded cell area and power.
   Revision B of the top was timed only (`--only timing`, the same items and
   figures). signoff/pending names each failing item with its figure. No
   flat timing or own check has run on the new flow's top yet.
