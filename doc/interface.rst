@@ -416,10 +416,10 @@ slots empty for writes to drain, or writes become busy.
 A descriptor sampled by the partition's input register at edge *e* reads the
 I-SID ways at edge *e* + 1, the ECT row at edge *e* + 4 and the B-MAC ways at
 edges *e* + 4 (DA) and *e* + 5 (SA), and uses the nickname between edges *e* + 3
-and *e* + 4. A table read reads every way of its table at those edges,
-whatever its way. Any other configuration packet on pipe 0 reads nothing in
-partition 0, and descriptors of type ``01`` and ``11`` read nothing. A macro
-does one read or one write at each edge.
+and *e* + 4. A table read reads every way of its table once, at a lookup's
+first read of that table, whatever its way. Any other configuration packet on
+pipe 0 reads nothing in partition 0, and descriptors of type ``01`` and ``11``
+read nothing. A macro does one read or one write at each edge.
 
 When no pipe carries more than 6 descriptors in any 14 consecutive cycles, the
 B-MAC ways of every partition are free in at least 2 of any 14 consecutive
@@ -517,8 +517,8 @@ is sampled by the partition's input register (edge 0):
   top replaces.
 - The partition's write register samples a write at edge *t* + 3 at the
   earliest, where *t* is the edge at which the top's port register sampled the
-  write's packet. A table read sent two or more cycles ahead of it has then
-  already read its macro.
+  write's packet. A table read sent two or more cycles ahead of it reads its
+  macro before the write can be applied.
 - A write sampled on ``wr_valid`` at edge *w* joins the queue at edge *w* + 1
   and is applied at edge *w* + 2 at the earliest. ``wr_credit`` is 1 in the
   cycle after the edge at which the write leaves the queue.
